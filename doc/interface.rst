@@ -16,23 +16,23 @@ Block ports
 
 All ports sit on the south edge of the block.
 
-============== ===== ===== =====================================================
-Port           Dir   Width Description
-============== ===== ===== =====================================================
-``clk``        in    1     1.0 GHz in functional mode, 100 MHz in scan shift
-``rst_n``      in    1     Synchronous reset, active low
-``link0_data`` in    64    Link 0 word
-``link0_valid`` in   1     Link 0 word is valid
-``link0_soe``  in    1     Link 0 word is a frame header (start of event)
-``link1_data`` in    64    Link 1 word
-``link1_valid`` in   1     Link 1 word is valid
-``link1_soe``  in    1     Link 1 word is a frame header
-``out_data``   out   64    Output word
-``out_valid``  out   1     Output word is valid
-``scan_en``    in    1     Scan shift enable, 0 in functional mode
-``scan_in``    in    8     Scan chain inputs
-``scan_out``   out   8     Scan chain outputs
-============== ===== ===== =====================================================
+================ ===== ===== ===================================================
+Port             Dir   Width Description
+================ ===== ===== ===================================================
+``clk``          in    1     1.0 GHz in functional mode, 100 MHz in scan shift
+``rst_n``        in    1     Synchronous reset, active low
+``link0_data``   in    64    Link 0 word
+``link0_valid``  in    1     Link 0 word is valid
+``link0_soe``    in    1     Link 0 word is a frame header (start of event)
+``link1_data``   in    64    Link 1 word
+``link1_valid``  in    1     Link 1 word is valid
+``link1_soe``    in    1     Link 1 word is a frame header
+``out_data``     out   64    Output word
+``out_valid``    out   1     Output word is valid
+``scan_en``      in    1     Scan shift enable, 0 in functional mode
+``scan_in``      in    8     Scan chain inputs
+``scan_out``     out   8     Scan chain outputs
+================ ===== ===== ===================================================
 
 A link word is ignored when its ``valid`` is low. ``soe`` is read only with
 ``valid`` high.
@@ -113,10 +113,22 @@ Each of the following cancels the event:
 - the second header does not arrive within 8 cycles of the first
 
 The first three count in the link's ``LINKn_BAD_FRAMES`` register. Every
-cancelled event counts once in ``CANCELLED``. A cancelled event produces no
-output at all, and no tile counts its objects. The objects already sent up the
-column are discarded. After a frame error, and after a cancel, both links are
-in the synchronizing state below.
+cancelled event counts once in ``CANCELLED``, also when both links fail in the
+same cycle. A cancelled event produces no output and counts neither in EVENTS
+nor in TRUNCATED. The objects already sent up the column are discarded, but
+capture drops that have already happened stay counted. Both links are judged
+in every cycle together. From the cycle after a cancel, both links are in the
+synchronizing state below.
+
+Some further rules settle the edge cases:
+
+- ``soe`` high inside a frame is a short frame, and that word does not start a
+  new frame.
+- The event is cancelled in the cycle of the first header + 9 when the second
+  header has not come. A header in that cycle belongs to the cancelled event.
+- Every header taken outside a frame becomes its link's previous header for
+  the spacing check, also an early one. Reset clears this history. An early
+  header opens an event that is cancelled at once.
 
 Link states
 ~~~~~~~~~~~
@@ -136,8 +148,11 @@ Packet         The packet's data word is expected in the next cycle.
 Frame          Slots 1 to 128, then the check of the following cycle.
 ============== ==============================================================
 
-A packet must follow a cycle in which its link's ``valid`` was low. A header
-may follow a packet directly.
+A packet must follow a cycle in which its link's ``valid`` was low. The cycle
+that follows a good frame's slot 128 counts as that cycle. A packet header
+directly after a packet's data word counts in ``BAD_PACKETS`` once, the link
+moves to Synchronizing and the word after it is ignored. A header may follow a
+packet directly.
 
 Configuration packets
 ---------------------
@@ -168,7 +183,8 @@ low in the next cycle) or is a header. In the last case the header starts a
 frame as usual.
 
 A write to an address that is not writable at its target is ignored and not
-counted. A read of an address that does not exist returns 0.
+counted. A read of an address that does not exist at its target returns 0. The
+tile field is ignored for targets 1 and 2.
 
 Order of commands
 ~~~~~~~~~~~~~~~~~
@@ -193,7 +209,8 @@ registers. A write changes the shadow copy. The active copy is loaded from the
 shadow copy when an event starts, which is the cycle of that event's later
 header. A write whose data word arrives before the later header of an event
 therefore applies to that event and every event after it. A write whose data
-word arrives later applies from the next event on. An event in flight keeps
+word arrives later applies from the next event on. For a data word in the same
+cycle as the later header the choice between the two is free. An event in flight keeps
 the values that were active when it started until its last result leaves.
 
 Reads return the shadow copy.
@@ -226,7 +243,7 @@ Addr    Name         Bits Acc  Reset          Description
 0x14    EVENTS       16   RO   0              Events closed by the tile
 ======= ============ ==== ==== ============== ===================================
 
-The strip bounds cover |eta| < 2.4 in sixteen strips of 0.3. B(k) is
+The strip bounds cover ``|eta| < 2.4`` in sixteen strips of 0.3. B(k) is
 ``round((-2.4 + 0.3 k) * 512 / pi)``:
 
 == ===== == ===== == ===== == ===== == =====
@@ -314,7 +331,8 @@ For each considered track:
 - the track is in the cone when ``INNER_R2 < dr2 <= OUTER_R2``
 
 The cone sum is the sum of the pT of the tracks in the cone, saturated at
-65535. Saturation of |deta| at 63 means that a track more than 63 units away
+65535. With INNER_R2 = 0 a track at exactly the candidate's eta and phi
+(dr2 = 0) is not in the cone. Saturation of ``|deta|`` at 63 means that a track more than 63 units away
 in eta counts as if it were exactly 63 away.
 
 Because the list holds only the own strip and its two neighbours, a cone wider
@@ -403,8 +421,14 @@ cycles outside every output frame. The order of replies from different tiles,
 and their distance from the read, is not specified. A tile holds at most two
 replies that have not left yet. A read that reaches a tile, or the top, while
 two of its replies are waiting is dropped and counts in that tile's (or the
-top's) READ_DROPS. A reply leaves within 200 cycles of its read unless output
-frames fill the output.
+top's) READ_DROPS. A reply leaves within 200 cycles of its read, plus 65 cycles for every output
+frame that overlaps that time.
+
+Replies wait while an output frame passes the tile. When H is the cycle in
+which an output header leaves, a read to tile 0, 1, 2 or 3, or to the top,
+whose data word arrives from H + 5 to H + 20 finds the replies of earlier reads
+of that tile in the same interval still waiting. A third such read is
+therefore dropped.
 
 Throughput
 ~~~~~~~~~~
@@ -430,6 +454,11 @@ block is in reset:
 After reset both links are in the synchronizing state, so a header sampled at
 edge r + 19 starts a frame, while the rest of a frame that was cut by the reset
 is ignored.
+
+Let e be the edge that first samples ``rst_n`` low. An output frame that has
+left completely before e is unaffected. An event whose header would leave at
+e + 2 or later is discarded, and so is every reply that has not left by then.
+A frame in between may be cut short.
 
 The block has a single clock and a single reset. There is no partial reset.
 

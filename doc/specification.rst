@@ -5,9 +5,8 @@ Tocantins-ISO computes track isolation for the candidates of one Level-1 event
 every 150 cycles at 1.0 GHz on ASAP7. It is built as sixteen identical
 hardened tiles (``iso_tile``) in one column under a small top (``iso_top``).
 Each tile owns one 0.3-wide eta strip of the full phi ring. The ports,
-formats, registers and results are given in the interface note. This note
-gives the structure, the schedule, the floorplan and the clocking, with the
-sizes and margins behind them.
+formats, registers and results are given in the interface note
+(*Tocantins-ISO interface*).
 
 Block structure
 ---------------
@@ -17,13 +16,14 @@ The top holds the two link receivers (``iso_link_rx``), the packet decoder
 registers and the output formatter (``iso_out_fmt``). The tiles sit in a column
 above it. Three paths run through every tile:
 
-- the northbound lane (``up_in_*`` to ``up_out_*``): two object slots a cycle,
-  the event control, the configuration command and the reset, one flop a tile
-- the southbound result chain (``dn_in_*`` to ``dn_out_*``): one 64-bit word a
-  cycle, two flops a tile, with the tile's own results and replies inserted
-  between them
-- the neighbour lists (``nbr_*``): each tile sends its sorted track list to
-  both neighbours, one track a cycle
+- the northbound lane (``up_in_*`` to ``up_out_*``), which carries two object
+  slots a cycle, the event control, the configuration command and the reset,
+  through one flop a tile
+- the southbound result chain (``dn_in_*`` to ``dn_out_*``), one 64-bit word a
+  cycle through two flops a tile, with the tile's own results and replies
+  inserted between them
+- the neighbour lists (``nbr_*``), by which each tile sends its sorted track
+  list to both neighbours, one track a cycle
 
 Tile k runs the same schedule as tile k-1, one cycle later, because the lane
 takes one cycle a tile.
@@ -55,20 +55,24 @@ Times are in cycles from the close, counted in the tile's own lane flop
 (tau = 0). Tile k's tau = 0 is k cycles after tile 0's, and tile 0's tau = 0 is
 3 cycles after the last input word at the block ports.
 
-==== =========================== ==============================================
-tau  Unit                        Step
-==== =========================== ==============================================
-0    ``iso_capture``             close in the lane flop, capture complete
-1-5  ``iso_sort16``, ``iso_sort4`` bitonic sort, two layers a cycle, sorted at 5
-6    ``iso_exchange``            own list out, one track a cycle (tau 6 to 17)
-8    ``iso_merge``               north list's first track arrives, merge starts
-9+m  ``iso_merge``               stream position m at the look-ahead point
-17+m ``iso_window_chain``        stream position m at stage 0
-52+4D                            last entry leaves stage D-1
-53+4D ``iso_decide``             partial sums added per candidate
-55+4D ``iso_decide``             result words ready
-56+4D+k ``iso_result_chain``     tile k's four words enter its dn_out flop
-==== =========================== ==============================================
+============ ============================== =========================================
+tau          Unit                           Step
+============ ============================== =========================================
+0            ``iso_capture``                close in the lane flop, capture complete
+1 to 5       ``iso_sort16``, ``iso_sort4``  bitonic sort, two layers a cycle, sorted
+                                            at 5
+6            ``iso_exchange``               own list out, one track a cycle (tau 6
+                                            to 17)
+8            ``iso_merge``                  north list's first track arrives, merge
+                                            starts
+9 + m        ``iso_merge``                  stream position m at the look-ahead point
+17 + m       ``iso_window_chain``           stream position m at stage 0
+52 + 4D      ``iso_window_chain``           last entry leaves stage D-1
+53 + 4D      ``iso_decide``                 partial sums added per candidate
+55 + 4D      ``iso_decide``                 result words ready
+56 + 4D + k  ``iso_result_chain``           tile k's four words enter its dn_out
+                                            flop
+============ ============================== =========================================
 
 The event header leaves the block LATENCY = 60 + 4D cycles after the last
 input word (124 at D = 16, 140 at D = 20), against the limit of 160.
@@ -88,8 +92,8 @@ again from the head of all three lists and emits the first R = min(N, 2D)
 tracks a second time (the replay), which closes the phi ring. The stream is
 thus P = N + R words long, at most 36 + 2D. Each stream word carries its
 stream position q, its list index i (q for the first copy, q - N for the
-replay) and a replay flag. The merge reads the north list no earlier than it
-arrives, because at step m it has taken at most m words from any list.
+replay) and a replay flag. The merge never reads the north list ahead of its
+arrival, because by step m it has taken at most m words from any list.
 
 Window chain
 ~~~~~~~~~~~~
@@ -99,8 +103,8 @@ moves one stage every two cycles, so an entry that enters stage 0 with stream
 position p meets positions p to p + D - 1, one at each stage. Each stage spends
 two cycles on an entry:
 
-1. the wrapped differences, |deta| and |dphi| saturated at 63, the window test
-   ``|dphi| <= 63`` and the range test below
+1. the wrapped differences, ``|deta|`` and ``|dphi|`` saturated at 63, the
+   window test ``|dphi| <= 63`` and the range test below
 2. the two squares, the radius compares and the saturating pT add
 
 A stage holds two entries at a time, one in each half, so an entry can enter
@@ -110,13 +114,13 @@ Window start. For candidate c, let ``lo = phi_c - 63`` wrapped to 10 bits. The
 window starts at stream position s, the first position of the first copy whose
 track has phi >= lo. When no track of the first copy has phi >= lo, s = N, the
 first word of the replay. From s on, the stream lists the tracks in exactly
-the circular order of the interface note's Window section, so the first
+the circular order of the Window section of the interface note, so the first
 min(W, 2D) window tracks lie in positions s to s + 2D - 1.
 
 Range test. An entry of candidate c adds the track at position q only when
 
 - ``s <= q <= s + 2D - 1``, and
-- the word is not a repeat: for a start in the first copy (s < N) a replay
+- the word is not a repeat. For a start in the first copy (s < N), a replay
   word with list index ``i >= s`` is a repeat of a track already met.
 
 Together with the window test this adds each of the first min(W, 2D) window
@@ -135,9 +139,10 @@ empty stream word, and an entry meets empty words without adding.
 Truncation. The injector counts the window tracks W of each candidate over the
 first copy, and the result is flagged when W > 2D.
 
-Last entry. The last entry enters stage 0 at position s - 3 + 2D + 3 at most,
-that is at most 35 + 2D (s <= N <= 36), and leaves stage D - 1 2D cycles
-later, at tau = 52 + 4D.
+Last entry. A third entry exists only when p1 < s, so the last entry enters
+stage 0 at position s - 1 + 2D at most, and without a third entry at
+s + D. With s <= N <= 36 that is at most 35 + 2D. The entry leaves stage D - 1
+2D cycles later, at tau = 52 + 4D.
 
 Decision and results
 ~~~~~~~~~~~~~~~~~~~~
@@ -171,3 +176,511 @@ A command reaches a tile in the lane no later than the start of event of any
 header that arrived after its data word, so the start loads the active copy
 from a shadow copy that already holds the write. When a command and a start
 share a lane word, the write goes in first.
+
+Tile ports
+----------
+
+Every pin on the north and south edges is driven by a flop, or drives a flop,
+through buffers alone, so every tile-to-tile hop is one cycle with no logic
+between. The lane has exactly one flop a tile: the flop that ``up_in_*`` drives
+also drives ``up_out_*`` and the tile's own logic. The result chain has two,
+an input flop behind ``dn_in_*`` and an output flop in front of ``dn_out_*``,
+with the insertion of the tile's own words between them. In the RTL the scan
+outputs are tied low and the scan inputs are unread, because scan is inserted
+after synthesis.
+
+Reset reaches the tile only through the lane (``up_in_rst``, active high,
+synchronous). There is no other reset pin.
+
+West edge
+~~~~~~~~~
+
+The west pins sit near mid-height, facing the clock strip.
+
+=============== ===== ===== =================================================
+Pin             Dir   Width Source
+=============== ===== ===== =================================================
+``clk``         in    1     leaf of the column's clock tree
+``scan_en``     in    1     buffer in the clock strip
+``tile_id``     in    4     tie cells in the clock strip, set to k
+=============== ===== ===== =================================================
+
+South edge
+~~~~~~~~~~
+
+======================= ===== ===== ==========================================
+Pin                     Dir   Width Connects to
+======================= ===== ===== ==========================================
+``up_in_rst``           in    1     tile k-1's ``up_out_rst``, or the top
+``up_in_event``         in    2     tile k-1's ``up_out_event``, or the top
+``up_in_obj0``          in    38    tile k-1's ``up_out_obj0``, or the top
+``up_in_obj1``          in    38    tile k-1's ``up_out_obj1``, or the top
+``up_in_cmd``           in    31    tile k-1's ``up_out_cmd``, or the top
+``dn_out_data``         out   64    tile k-1's ``dn_in_data``, or the top
+``dn_out_valid``        out   1     tile k-1's ``dn_in_valid``, or the top
+``nbr_s_in_track``      in    34    tile k-1's ``nbr_n_out_track``
+``nbr_s_in_valid``      in    1     tile k-1's ``nbr_n_out_valid``
+``nbr_s_out_track``     out   34    tile k-1's ``nbr_n_in_track``
+``nbr_s_out_valid``     out   1     tile k-1's ``nbr_n_in_valid``
+``scan_up_in``          in    8     tile k-1's ``scan_up_out``, or the top
+``scan_dn_out``         out   8     tile k-1's ``scan_dn_in``, or the top
+======================= ===== ===== ==========================================
+
+North edge
+~~~~~~~~~~
+
+Each north pin has its partner on the south edge at the same x offset and on
+the same layer (M5), so tile k's north pin meets tile k+1's partner pin
+straight across the channel.
+
+======================= ===== ===== ==========================================
+Pin                     Dir   Width Partner on the south edge
+======================= ===== ===== ==========================================
+``up_out_rst``          out   1     ``up_in_rst``
+``up_out_event``        out   2     ``up_in_event``
+``up_out_obj0``         out   38    ``up_in_obj0``
+``up_out_obj1``         out   38    ``up_in_obj1``
+``up_out_cmd``          out   31    ``up_in_cmd``
+``dn_in_data``          in    64    ``dn_out_data``
+``dn_in_valid``         in    1     ``dn_out_valid``
+``nbr_n_out_track``     out   34    ``nbr_s_in_track``
+``nbr_n_out_valid``     out   1     ``nbr_s_in_valid``
+``nbr_n_in_track``      in    34    ``nbr_s_out_track``
+``nbr_n_in_valid``      in    1     ``nbr_s_out_valid``
+``scan_up_out``         out   8     ``scan_up_in``
+``scan_dn_in``          in    8     ``scan_dn_out``
+======================= ===== ===== ==========================================
+
+Each edge has 261 pins: 110 for the lane, 65 for the result chain, 70 for the
+two neighbour lists and 16 for scan.
+
+The top ties the open ends of the column. Tile 0's ``nbr_s_in_*`` and tile
+15's ``nbr_n_in_*`` and ``dn_in_*`` are tied to zero, tile k's ``tile_id`` to
+k, and tile 15's ``scan_up_out[i]`` to its own ``scan_dn_in[i]``.
+
+Sizes
+-----
+
+The sizes below are planned estimates. They stand until synthesis gives cell
+counts, which the run records then carry. The window depth D
+(``WINDOW_DEPTH``) moves the size most. It is set after the first synthesis to
+bring the tile nearest 26,000 cells, within 12 to 20 and a multiple of 4.
+
+We take an average of about 0.165 um2 a cell, which gives 4,300 um2 for the
+tile's 26,000 cells. The last column is the height of a band across the full
+tile width (178 um) that holds the unit at 54% utilization, and it guides the
+placement below.
+
+.. list-table:: Tile size by unit (planned)
+   :header-rows: 1
+   :widths: 52 10 10 10
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Band (um)
+   * - capture, lane and result chain registers (``iso_capture``,
+       ``iso_result_chain``)
+     - 3,000
+     - 500
+     - 5.2
+   * - 16-input bitonic track sorter, 80 compare-exchange cells, pipelined
+       every two layers (``iso_sort16``)
+     - 8,500
+     - 1,410
+     - 14.6
+   * - 4-input candidate sorter (``iso_sort4``)
+     - 800
+     - 130
+     - 1.4
+   * - neighbour buffers (2 x 12 tracks), merge and replay
+       (``iso_exchange``, ``iso_merge``)
+     - 2,500
+     - 410
+     - 4.3
+   * - window chain, 16 stages of about 600 cells (``iso_window_chain``,
+       ``iso_window_stage``)
+     - 9,600
+     - 1,590
+     - 16.5
+   * - decision, result slots, configuration and control (``iso_decide``)
+     - 1,600
+     - 260
+     - 2.8
+   * - tile
+     - 26,000
+     - 4,300
+     - 44.7
+
+The top holds about 12,000 cells (planned): the two link receivers with their
+8-deep deskew buffers, the packet decoder, the reset hold, the formatter and
+the status registers. At the same 0.165 um2 a cell that is about 1,990 um2.
+The block is then about 428,000 cells.
+
+Floorplan
+---------
+
+Tile outline
+~~~~~~~~~~~~
+
+At 54% utilization the tile's 4,300 um2 of cells need about 7,960 um2. The
+column wants tiles about four times as wide as they are tall, so the outline
+is about 178 um wide and 44.5 um tall.
+
+Rows are 0.27 um high, so 44.5 um is 165 rows. The M1 and M2 rails alternate
+VDD and VSS from row to row, and only an even number of rows puts the same
+rail on both edges. That lets every tile sit on the top's rail grid in the same
+orientation, so the tile height must be a multiple of 0.54 um. We take 166
+rows, 44.82 um, and the utilization is then 4,300 / (178 x 44.82) = 53.9%.
+
+The outline is sized from the first scan netlist, so that its cells fill 54%
+of it. Buffers added later by repair and the clock tree come on top of that.
+
+Column and block
+~~~~~~~~~~~~~~~~
+
+The channels between tiles are plain, with no cells, and are 2.16 um high,
+the multiple of 0.54 um nearest 2 um and well under the 10 um limit. The tile
+pitch is therefore 46.98 um, and the column of sixteen tiles is
+16 x 44.82 + 15 x 2.16 = 749.5 um tall.
+
+The top's logic sits in a band below tile 0. Its 1,990 um2 of cells at 54%
+need about 3,680 um2, which across the block's width is 20 um. We take 74
+rows, 19.98 um, and a 2.16 um channel between the band and tile 0. The top
+also owns a strip of standard-cell rows about 6 um wide along the west side
+of the column, which holds the column's clock tree, the ``scan_en`` buffers
+and the ``tile_id`` tie cells, and no other logic.
+
+.. list-table:: Floorplan (planned)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Note
+   * - tile
+     - 178 x 44.82
+     - 166 rows
+   * - channel between tiles, and between the band and tile 0
+     - 2.16
+     - plain
+   * - column
+     - 178 x 749.5
+     - sixteen tiles
+   * - top band
+     - 184 x 19.98
+     - 74 rows
+   * - clock strip
+     - 6 x 751.7
+     - west of the column
+   * - block
+     - 184 x 771.7
+     - about 184 x 772
+
+All block ports sit on the south edge of the band, and ``clk`` enters at its
+south-west corner, at the foot of the clock strip. The top's supply grid is
+described under Power grid.
+
+Tile pins
+~~~~~~~~~
+
+The 261 pins of each of the north and south edges are on M5, the vertical
+layer, which has a pitch of 0.048 um. They need only about 12.5 um of the edge
+at one pin a track, so we spread them over the units they serve and keep them
+clear of the M5 supply straps. Each north pin has the same x offset as its
+south partner, and the pin match check compares the two edges pin by pin.
+
+The pin groups follow the data flow from west to east (planned):
+
+- the lane pins over the capture unit in the west part
+- the neighbour list pins over the merge and the neighbour buffers
+- the result chain pins over the result slots at the east end
+- the scan pins between them, where the stitching by location finds them
+
+The west pins (``clk``, ``scan_en``, ``tile_id``) sit near mid-height on M4,
+the horizontal layer below M5, facing the clock strip.
+
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+The units are placed along the data flow, using the band heights of the size
+table (planned):
+
+- at the south edge, the lane register and the capture buffers, and the result
+  slots with both result chain flops under their pins
+- in the middle, the sorters, fed by the capture buffers from the south
+- the window chain as one row of D stages along the width, about 16.5 um high,
+  so that at D = 16 each stage is about 11 um wide and the stream moves about
+  11 um a cycle
+- the merge beside stage 0 at the west end of the chain, and the decision
+  stage at the east end, where the entries leave the last stage
+- the neighbour buffers beside their edges, the south list's at the south edge
+  and the north list's at the north edge
+
+Clocking
+--------
+
+Column tree
+~~~~~~~~~~~
+
+The clock enters at the south-west corner. A root buffer at the foot of the
+clock strip drives a trunk up the strip to the column's midpoint, between tiles
+7 and 8, about 400 um from the south edge. From there a balanced binary tree of
+four levels branches at the middles of the halves, quarters and eighths of the
+column, and each of its sixteen leaves drives one tile's west clock pin at
+mid-height. The branches are 188, 94, 47 and 23.5 um long (4, 2, 1 and 0.5
+tile pitches), about 352 um from the midpoint to every pin. Buffers sit at the
+branch points, and the wires run on M6 and M7 with a double-width rule. Every
+tile pin therefore sees the same wire length and buffer count.
+
+.. list-table:: Clock insertion budget at SS (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment
+     - ps
+   * - block clock pin to root buffer
+     - 20
+   * - trunk, about 400 um
+     - 150
+   * - branches to a tile pin, about 352 um
+     - 130
+   * - tile clock pin to flop
+     - 150 to 190
+   * - block clock pin to flop
+     - 450 to 490
+   * - margin against the 595 ps limit
+     - 105 to 145
+
+Tile tree
+~~~~~~~~~
+
+Every flop of a tile must see its clock 150 to 190 ps after the tile's clock
+pin, the same in every tile. We build the tile's tree to 170 ps with at most 30
+ps of skew, which puts every flop between 155 and 185 ps and leaves 5 ps at
+each end of the window. The tile pins are held within 15 ps of each other. The
+skew across the block is then at most 45 ps as built, and 55 ps if every tile
+used the whole window, against limits of 80 ps within a tile and 100 ps across
+the block.
+
+The top's own registers hang on tile 0's leaf behind a local tree sized to a
+tile's internal delay, so they sit at the mean arrival of the tiles' flops,
+about 20 + 150 + 130 + 170 = 470 ps after the block's clock pin (planned).
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, because
+the correlator balances every block's registers to one arrival. Counted from
+the block's clock pin they could not be met, since the registers sit about
+470 ps behind it.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Outside (ps)
+     - Inside, from the mean arrival (ps)
+   * - ``rst_n``, ``link*``, ``scan_en``, ``scan_in``
+     - 400
+     - 1000 - 400 - 30 = 570, to the register's setup
+   * - ``out_data``, ``out_valid``, ``scan_out``
+     - 550
+     - 1000 - 550 - 30 = 420, from the register through one buffer
+
+Every input is driven by a BUFx4 (LVT) and every output loaded with 5 fF.
+Outputs leave from a flop through one buffer. In the shift mode every port
+has 4.0 ns of input and output delay, 40% of the 10 ns period.
+
+Tile hops
+~~~~~~~~~
+
+A hop runs from a register of tile k to one of tile k+1 or k-1 in one cycle.
+Each tile's constraints count its edge pins from its own mean arrival and give
+each side half of the period less the setup uncertainty: 470 ps for the sender
+(clock-to-output and the trip to its pin) and 470 ps for the receiver (port
+buffer, hold delay and setup). The variation of each tile's own tree is timed
+inside that tile. The hop pays the uncertainty only once, so the second 30 ps
+covers what lies between the two tiles' mean arrivals.
+
+.. list-table:: Hop setup at SS (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - period
+     - 1000
+   * - sender, from its mean arrival
+     - 470
+   * - receiver, to its mean arrival
+     - 470
+   * - setup uncertainty
+     - 30
+   * - left between the two mean arrivals
+     - 30
+   * - spread of the tile clock pins
+     - 15
+   * - variation on the unshared branches, 5% each way of 130 ps
+     - 13
+   * - channel, about 2 um of wire
+     - about 1
+
+These add up to 29 ps, so the split leaves about 1 ps at the worst hop. The
+flat timing run across both levels checks every hop.
+
+For hold, each tile's constraints take the input minimum on every hop input
+30 ps before the clock edge. The tile therefore adds about 40 ps of hold delay
+on every hop input (30 ps, the 8 ps hold uncertainty and the register's hold
+time), which the receiver's 470 ps can spare. The sender's register and port
+buffer give at least 40 ps at FF (estimate), so a hop has about 70 ps more
+than its constraints assume. That margin covers what the tiles' own timing
+does not see. The worst case is tiles 7 and 8, which part at the first branch,
+so their unshared clock path is the longest, about 300 ps at SS and 180 ps at
+FF with both tiles' trees counted.
+
+.. list-table:: Hop hold at FF (planned)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - least delay of the sender's register and port buffer (estimate)
+     - 40
+   * - input minimum in the tile's constraints
+     - -30
+   * - margin over the constraints
+     - 70
+   * - spread of the tile clock pins
+     - 15
+   * - variation between tiles 7 and 8, 5% each way of about 180 ps
+     - 18
+   * - sending register ahead of its tile's mean (150 against 170)
+     - 20
+   * - spare
+     - 17
+
+Modes
+-----
+
+The block has one clock, ``clk``, and two modes.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Port delays
+   * - ``func``
+     - 1.0 ns
+     - 0
+     - 400 ps in, 550 ps out, from the mean arrival
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 4.0 ns in and out
+
+Sign-off times each mode with ``scan_en`` held by case analysis. Synthesis and
+layout use a third set of constraints at 1.0 ns with ``scan_en`` left free, so
+that the shift paths get hold repair as well. Clock gates are the kit's ICG
+cells behind a wrapper, with their test enable on ``scan_en``, so every gated
+register shifts.
+
+Scan
+----
+
+Every flop is a scan flop of the kit. Each tile has sixteen chains, eight
+running north from ``scan_up_in[i]`` to ``scan_up_out[i]`` and eight running
+south from ``scan_dn_in[i]`` to ``scan_dn_out[i]``. They are stitched by
+location after the first global placement.
+
+The top puts its own registers at the head of each chain and closes each pair
+at tile 15, so block chain i runs from ``scan_in[i]`` through the top's
+registers, up through tiles 0 to 15, down through tiles 15 to 0 and out at
+``scan_out[i]``. The eight block chains hold about 12,000 flops each
+(planned), about 375 in each tile chain. One load therefore takes 12,000
+cycles, 120 us at 100 MHz.
+
+``scan_en`` reaches every tile from the block port through a buffer tree in the
+clock strip.
+
+Power grid
+----------
+
+The tile uses M1 to M5. The M1 and M2 rails follow the rows, and M5 straps run
+north to south across the full height, alternating VDD and VSS. These M5
+straps are the tile's supply pins. The tile has no metal above M5.
+
+The top routes signals on M1 to M7. Its band and clock strip have rails and M5
+straps like a tile's. M8 and M9 carry only the supply grid, across the whole
+block, and via stacks through M6 and M7 join them to the tiles' M5 straps and
+to the top's own straps. The block's supply is taken from its M9 straps.
+
+The static IR drop is limited to 3% per rail. The drops of the two levels add,
+so the budget is split between them:
+
+.. list-table:: IR-drop budget per rail
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Share
+     - Path
+   * - tile
+     - 1%
+     - from its M5 supply pins to its cells
+   * - top
+     - 2%
+     - from the M9 sources to the tile pins and the top's own cells
+
+Strap widths and pitches are set in the power grid scripts. The drops are
+planned figures until a routed run measures them.
+
+Threshold voltages
+------------------
+
+Cells are LVT, flops and clock buffers included. SLVT cells are allowed on the
+critical paths only, up to 28% of the cells at each level, and no other
+threshold voltage is used. We expect the sorter's compare-exchange layers and
+the window stage's delta-R and cone-sum logic to take most of them.
+
+Sign-off levels
+---------------
+
+The tile is signed off first, then the top, which needs the tile's pass on the
+same GDS and RTL.
+
+.. list-table:: Sign-off levels
+   :header-rows: 1
+   :widths: 10 35 25 30
+
+   * - Level
+     - Design
+     - Configuration
+     - Limits
+   * - tile
+     - ``designs/iso_tile.json``, tested in place by the top's testbench
+     - ``signoff/iso_tile.toml``
+     - ``signoff/iso_tile.limits.toml``, 1% IR drop, M5 as top layer
+   * - top
+     - ``design.json`` (``iso_top``, sixteen tiles as macros)
+     - ``signoff/iso_top.toml``
+     - ``signoff/iso_top.limits.toml``, port budgets, 2% IR drop, M7 for
+       signals and M9 for supply, the latency and throughput goals
+
+The project's own scripts measure what the sign-off command does not:
+
+- clock insertion (at most 595 ps) and skew across both levels
+- the tile pin-to-flop window of 150 to 190 ps on every flop
+- utilization and the SLVT share
+- flat timing at SS and FF against the tile's Liberty models, within 10 ps on
+  every tile-boundary path
+- the pin match on every tile edge
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+
+Every figure in the sections from Sizes on is planned. None has been measured
+yet, and the run records give each one as the runs reach it.

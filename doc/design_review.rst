@@ -1,0 +1,163 @@
+Tocantins-ISO design review
+===========================
+
+Before design work, the plan of Tocantins-ISO was checked against the
+requirements by engineers who had no part in writing it. They worked concrete
+cases through it by hand and kept only the faults that a case could show.
+Cases R1 to R7 were found in the architecture plan, and cases S1 to S6 in the
+revised plan that the specification now states. The fixes below are those that
+the interface note and the specification carry.
+
+Each row names the run that covers it. The testbench runs are selected by
+name (``+test=NAME``), and the timing and clock runs belong to sign-off. These
+runs are defined, and their results are given in the runs records. This table
+claims no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - Event n fills both links (last word at t = 136 with 8 cycles of link
+       skew) and event n+1 holds one word (last word at t = 151). Timed from
+       a variable last word, the two schedules start 15 cycles apart, both
+       claim the window chain, and 49 output words collide.
+     - high
+     - Every event is a fixed frame of a header and exactly 128 object slots
+       on each link, with null objects in unused slots. The receivers align
+       the links, so the last input word is always 128 cycles after the
+       later header, and the output header leaves 60 + 4D cycles later (124
+       at D = 16). A frame of any other length cancels the event and is
+       counted.
+     - ``r1_frame_mix``, ``r1_bad_frames``, and the latency spread of
+       ``workload``
+   * - R2
+     - With N = 8 tracks and D = 16, a candidate at phi 0 whose window holds
+       positions 3 and 4 meets them again in the replay at 11 and 12, and its
+       sum doubles from 48 to 96. A list padded to 36 slots instead loses the
+       wrapped tracks of a candidate at phi 500 with no flag.
+     - high
+     - The replay follows the last real track and repeats the first
+       min(N, 2D) tracks. Every stream word carries its list index, every
+       entry adds only inside its own range of positions, and a replay word
+       that repeats a track already met is not added.
+     - ``r2_replay``
+   * - R3
+     - Candidates at phi 100 and 104 need the same injection cycle. Moved
+       later, the second misses a track at phi 60 inside its cone
+       (44\ :sup:`2` = 1936 <= 2391), and nothing is flagged. Four candidates
+       at one phi with W = D lose 1, 2 and 3 tracks.
+     - high
+     - The injector looks 8 positions ahead of stage 0 and never moves an
+       entry later. With the injection rule of S1, every window of up to 2D
+       tracks is summed exactly, and a longer one is truncated and flagged.
+     - ``r3_collisions``
+   * - R4
+     - A read to tile 5 and one to tile 4 two cycles later reach the top in
+       the same cycle. A read to all tiles lets tiles 0 to 6 wait out the
+       result frame and take the same first free slot, and six words are
+       lost.
+     - high
+     - A read to all tiles is dropped and counted in BAD_PACKETS. Every reply
+       goes only into a chain slot that is empty and outside every output
+       frame, and the slots move together, so replies meet neither results
+       nor each other. A tile holds two replies, and a third read is dropped
+       and counted in READ_DROPS.
+     - ``r4_readback``
+   * - R5
+     - A one-cycle low on ``rst_n`` resets tile k one cycle after tile k-1.
+       A result word moving south passes tile 8 in its reset cycle, reaches
+       the formatter after the formatter has left reset, and appears on
+       ``out_data``.
+     - medium
+     - The top holds reset for 18 cycles however short the pulse. Tile 15
+       enters reset 15 cycles after tile 0, so the whole column is in reset
+       together for at least one cycle and no southbound word survives. The
+       first link word accepted is sampled 19 edges after the last low
+       sample of ``rst_n``.
+     - ``r5_reset_short``, ``r5_reset_long``
+   * - R6
+     - As reported, output registers clocked 450 to 490 ps after the block's
+       clock pin, plus about 140 ps of clock-to-output and buffer, reach the
+       port near 600 ps, against 1000 - 550 - 30 = 420 ps.
+     - none
+     - No change. The correlator balances every block's registers to one
+       arrival, so the port budgets count from the mean clock arrival at the
+       registers, and a register at the mean has its full 420 ps. The
+       specification states this reference.
+     - sign-off timing of the top at SS and FF in the functional mode, with
+       the port delays at the mean arrival
+   * - R7
+     - A tile tree with flops at 145 to 200 ps meets a 60 ps skew target but
+       breaks the required window of 150 to 190 ps.
+     - medium
+     - The tile tree is built to 170 ps with at most 30 ps of skew (flops at
+       155 to 185 ps), and the window is checked on every flop.
+     - the clock report on the routed tile at SS, with the block's insertion
+       and skew report (later work, since no routed tile exists yet)
+   * - S1
+     - An entry that a collision moves three positions earlier also ends
+       three positions earlier, and the second entry starts where the first
+       one's reach ends. A window of exactly 2D tracks then loses its last
+       three tracks, and since W is not above 2D, nothing is flagged.
+     - high
+     - Each candidate slot owns every fourth injection cycle and D is a
+       multiple of 4, so entries never collide at stage 0. The first entry
+       starts at most three positions early, and a third entry is injected
+       whenever it does, so positions s to s + 2D - 1 are always met.
+     - ``r3_collisions``
+   * - S2
+     - A reset comes in the middle of a frame, and the link goes on sending
+       the frame's remaining slots. An object word with kind 3 among them is
+       then taken for a packet header, and the word after it is written into
+       a configuration register.
+     - high
+     - Packet headers carry kind 3 and must follow a cycle with ``valid``
+       low. After reset and after a cancel both receivers are in the
+       synchronizing state, which ignores every valid word until a header or
+       an idle cycle.
+     - ``link_sync``
+   * - S3
+     - A read to all tiles makes sixteen tiles answer, while the decoder has
+       reserved a single output cycle for the reply. Sixteen replies meet in
+       that cycle.
+     - high
+     - Reads to all tiles are dropped and counted. Replies need no
+       reservation, because each goes only into an empty chain slot outside
+       every output frame (see R4).
+     - ``r4_readback``
+   * - S4
+     - One link's frame is cut short while the other link's frame is
+       complete. The tiles have already taken the complete link's objects
+       and part of the other's, so the event would give results from part of
+       its tracks.
+     - high
+     - The whole event is cancelled. An abort goes up the lane, every tile
+       clears its capture staging, no output frame is sent, and CANCELLED
+       counts the event.
+     - ``r1_bad_frames``
+   * - S5
+     - Two tracks with equal phi, one from the tile's own strip and one from
+       a neighbour, fall on either side of the 2D cut of a window. The
+       sorter, the merge and the model can order them differently, so the
+       sum can differ from the model's.
+     - medium
+     - One complete order (phi, then eta, then pT, then type for candidates)
+       is used by the sorters, the merge and the model, so only identical
+       objects compare equal.
+     - ``ties``
+   * - S6
+     - Packets arrive on both links in the same cycle, for example two
+       writes to one register, and no rule says which is applied first. A
+       command could also reach a tile after the start of the event it was
+       meant for.
+     - medium
+     - Link 0's command is applied first and link 1's second. Every command
+       reaches its tiles ahead of the next start of event, and a write that
+       shares a lane word with a start goes in first.
+     - ``config``
