@@ -31,8 +31,8 @@ claims no result.
      - Every event is a fixed frame of a header and exactly 128 object slots
        on each link, with null objects in unused slots. The receivers align
        the links, so the last input word is always 128 cycles after the
-       later header, and the output header leaves 60 + 4D cycles later (124
-       at D = 16). A frame of any other length cancels the event and is
+       later header, and the output header leaves 60 + 4D cycles later (108
+       at D = 12). A frame of any other length cancels the event and is
        counted.
      - ``r1_frame_mix``, ``r1_bad_frames``, and the latency spread of
        ``workload``

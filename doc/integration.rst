@@ -2,8 +2,8 @@ Tocantins-ISO integration notes
 ===============================
 
 Tocantins-ISO is one of the six isolation blocks of the correlator. It takes
-one event every 150 cycles from two 64-bit links and returns, 124 cycles after
-the event's last input word (at a window depth of 16), one frame of 65 words
+one event every 150 cycles from two 64-bit links and returns, 108 cycles after
+the event's last input word (at a window depth of 12), one frame of 65 words
 on a single 64-bit output stream. Inside, sixteen hardened tiles stand in one
 column above a small top level. These notes give what the chip team needs to
 place, clock, power and time the block. The behaviour at the ports is

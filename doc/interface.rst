@@ -318,7 +318,7 @@ A candidate's window is the set of tracks of its list with ``|dphi| <= 63``.
 W is their number. The window is read in circular phi order from
 ``phi_cand - 63``: tracks are ranked by ``(phi_track - phi_cand + 63) mod
 1024``, then by eta and pT. Only the first 2D tracks of the window in that
-order are considered, where D is the window depth (``WINDOW_DEPTH``, 16). When
+order are considered, where D is the window depth (``WINDOW_DEPTH``, 12). When
 W is greater than 2D, the candidate's result is flagged as truncated.
 
 Cone sum
@@ -409,7 +409,7 @@ consecutive cycles: the event header, then 64 results in the order tile 0
 slots 0 to 3, tile 1 slots 0 to 3, and so on to tile 15. The header leaves
 exactly LATENCY cycles after the event's last input word, where
 
-    LATENCY = 60 + 4 D = 124 cycles at D = 16.
+    LATENCY = 60 + 4 D = 108 cycles at D = 12.
 
 The latency is the same for every event, whatever it contains.
 

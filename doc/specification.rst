@@ -68,14 +68,15 @@ tau          Unit                           Step
 9 + m        ``iso_merge``                  stream position m at the look-ahead point
 17 + m       ``iso_window_chain``           stream position m at stage 0
 52 + 4D      ``iso_window_chain``           last entry leaves stage D-1
-53 + 4D      ``iso_decide``                 partial sums added per candidate
-55 + 4D      ``iso_decide``                 result words ready
+53 + 4D      ``iso_decide``                 partial sums final per candidate
+54 + 4D      ``iso_decide``                 result words ready
 56 + 4D + k  ``iso_result_chain``           tile k's four words enter its dn_out
                                             flop
 ============ ============================== =========================================
 
 The event header leaves the block LATENCY = 60 + 4D cycles after the last
-input word (124 at D = 16, 140 at D = 20), against the limit of 160.
+input word (108 at the chosen D = 12, 124 at D = 16, 140 at D = 20), against
+the limit of 160.
 
 The south neighbour is one cycle ahead, so its list arrives in the same cycle
 as the own list leaves. The north neighbour is one cycle behind, and its list
@@ -265,6 +266,11 @@ The sizes below are planned estimates. They stand until synthesis gives cell
 counts, which the run records then carry. The window depth D
 (``WINDOW_DEPTH``) moves the size most. It is set after the first synthesis to
 bring the tile nearest 26,000 cells, within 12 to 20 and a multiple of 4.
+The first synthesis of the whole tile (slow corner, LVT first) gave 29,122
+cells at D = 12, 31,085 at D = 16 and 33,120 at D = 20, so D is 12
+(``iso_pkg::WINDOW_DEPTH``). The sorter of 16 inputs is the largest unit at
+about 11,700 cells against 8,500 planned, because its pipeline registers hold
+twelve 35-bit words at each of five stages.
 
 We take an average of about 0.165 um2 a cell, which gives 4,300 um2 for the
 tile's 26,000 cells. The last column is the height of a band across the full
@@ -410,8 +416,8 @@ table (planned):
   slots with both result chain flops under their pins
 - in the middle, the sorters, fed by the capture buffers from the south
 - the window chain as one row of D stages along the width, about 16.5 um high,
-  so that at D = 16 each stage is about 11 um wide and the stream moves about
-  11 um a cycle
+  so that at D = 12 each stage is about 15 um wide and the stream moves about
+  15 um a cycle
 - the merge beside stage 0 at the west end of the chain, and the decision
   stage at the east end, where the entries leave the last stage
 - the neighbour buffers beside their edges, the south list's at the south edge

@@ -22,17 +22,16 @@ BLOCKED_FIRST = 5
 BLOCKED_LAST = 20
 BLOCKED_TILES = 4
 
-DEFAULT_DEPTH = 16
-TILE_SOURCE = Path(__file__).resolve().parent.parent / "rtl" / "iso_tile.sv"
+PACKAGE_SOURCE = Path(__file__).resolve().parent.parent / "rtl" / "iso_pkg.sv"
 
 
-def default_window_depth(source=TILE_SOURCE):
-    try:
-        text = Path(source).read_text()
-    except OSError:
-        return DEFAULT_DEPTH
-    match = re.search(r"parameter\b[^;=]*\bWINDOW_DEPTH\s*=\s*(\d+)", text)
-    return int(match.group(1)) if match else DEFAULT_DEPTH
+def default_window_depth(source=PACKAGE_SOURCE):
+    """The window depth of the RTL, from the shared package."""
+    text = Path(source).read_text()
+    match = re.search(r"localparam\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)", text)
+    if not match:
+        raise ValueError(f"no WINDOW_DEPTH in {source}")
+    return int(match.group(1))
 
 
 def latency(depth):
