@@ -1,0 +1,82 @@
+export PLATFORM = asap7
+export DESIGN_NAME = iso_top
+export DESIGN_NICKNAME = iso_top
+
+HOOKS := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+
+# NETLIST AND CONSTRAINTS
+# The netlist comes from synthesis (SYNTH_NETLIST_FILES on make's command
+# line), with each tile as a black box.
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/iso_top.sdc
+export SDC_MODE = flow
+
+# LIBRARIES
+# The tile's abstract and timing views come from the tile's flow.
+TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/results/asap7/iso_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/iso_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/iso_tile_slow.lib
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/iso_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/iso_tile_fast.lib
+
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* \
+  DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+export DONT_USE_CELLS
+
+# FLOORPLAN
+# The column: sixteen tiles of 197.424 x 49.14 um, tile 0 at the south,
+# with plain channels of 2.16 um (eight rows) between them, so a tile starts
+# every 51.30 um. Below tile 0 lies the logic band, 20.52 um of rows from
+# the core's edge; west of the column the clock strip. Every offset is a
+# multiple of 0.54 um in y and of 0.432 um in x, so the tiles' rails, sites
+# and M5 tracks line up with the top's.
+#   width  0.54 + 6.372 + 197.424 + 0.864 = 205.20 um
+#   height 21.06 + 15 x 51.30 + 49.14 + 0.54 = 840.24 um
+export TILE_X = 6.912
+export TILE_Y = 21.06
+export TILE_PITCH = 51.30
+export DIE_AREA = 0 0 205.2 840.24
+export CORE_AREA = 0.54 0.54 204.66 839.7
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export MACRO_PLACEMENT_TCL = $(HOOKS)/tiles.tcl
+
+# Rows within half a channel of a tile are cut, so that the channels
+# hold no cells and the strip keeps 5.832 um of rows beside the tiles.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = $(HOOKS)/strip_taps.tcl
+
+# PINS
+# Every block port on the south edge; clk at the foot of the clock strip.
+export IO_PLACER_V = M5
+export IO_PLACER_H = M4
+export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
+export PRE_IO_PLACEMENT_TCL = $(HOOKS)/clock_pin.tcl
+export CLOCK_PIN_X = 2.988
+
+# POWER GRID
+# M1 and M2 rails, M5 straps in the band and strip, M6 straps across the
+# tiles' M5 supply pins, M7 straps, and M8 and M9 for the supply alone.
+export PDN_TCL = $(HOOKS)/pdn.tcl
+
+# SCAN
+# The top's own registers join the chains ahead of the tiles'.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The strip holds only the clock tree, scan_en buffers and the tile_id ties;
+# the rest of the top's logic goes to the band.
+export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/strip_region.tcl
+# Port buffers are LVT BUFx4, the driver that the constraints assume.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl

@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets.
+
+Usage: check_floorplan.py tile|top PLACED.def CONFIG.mk LEF...
+
+Exits 1 and lists every miss, or prints one line per check that passed.
+"""
+
+import re
+import sys
+from pathlib import Path
+
+# TARGETS
+TILE_ASPECT = (3.6, 4.4)        # width over height, about four to one
+TILE_UTILIZATION_MAX = 54.0     # final, so placement may not exceed it
+ROW_PAIR_UM = 0.54              # heights and channels in whole row pairs
+CHANNEL_MAX_UM = 10.0
+BAND_UM = 20.0                  # top logic band below tile 0
+STRIP_UM = 6.0                  # top clock strip west of the column
+TILES = 16
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+TOP_LAYER = {"tile": "M5", "top": "M7"}
+PIN_LAYER = "M5"
+STRAP_CLEARANCE_UM = 0.04       # M5 spacing between a pin and a supply strap
+STRIP_CELLS = ("TIE", "TAPCELL", "BUF", "INV", "CKINV", "CKBUF")
+PARTNERS = [("up_in_", "up_out_"), ("dn_out_", "dn_in_"), ("nbr_s_in_", "nbr_n_out_"),
+            ("nbr_s_out_", "nbr_n_in_"), ("scan_up_in", "scan_up_out"), ("scan_dn_out", "scan_dn_in")]
+WEST_PINS = ("clk", "scan_en", "tile_id")
+
+
+def read_config(path):
+    """Plain assignments of a make include, continuation lines joined."""
+    values = {}
+    text = Path(path).read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+|override\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            values[match.group(1)] = match.group(2).split("#")[0].strip()
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"]:
+                sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:1] == ["CLASS"]:
+                sizes.setdefault("class:" + name, words[1])
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, _ = (float(v) for v in match.groups())
+        rows.append((x / units, y / units, count_x * step_x / units))
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in section.group(1).split(";")[:-1]:
+        name = re.search(r"-\s+(\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        use = re.search(r"\+ USE (\S+)", entry)
+        if not name:
+            continue
+        pins[name.group(1).replace("\\", "")] = {
+            "layer": layer.group(1) if layer else None,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    components = []
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        components.append({
+            "name": name.replace("\\", ""), "master": master,
+            "x": float(place.group(1)) / units if place else None,
+            "y": float(place.group(2)) / units if place else None,
+            "orient": place.group(3) if place else None,
+        })
+
+    straps = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                                 section.group(1)):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            straps.append((layer, float(width) / units, float(x0) / units, float(y0) / units,
+                           float(x0 if x1 == "*" else x1) / units, float(y0 if y1 == "*" else y1) / units))
+
+    connected = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    wires = []
+    if section:
+        for net in section.group(1).split(";")[:-1]:
+            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net):
+                connected[(inst.replace("\\", ""), pin)] = True
+            wires += re.findall(r"(?:ROUTED|NEW) (M\d)", net)
+    return {"die": die, "rows": rows, "pins": pins, "components": components,
+            "straps": straps, "connected": connected, "wires": wires}
+
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, label, condition, detail=""):
+        if condition:
+            print(f"pass  {label}")
+        else:
+            self.failures.append(f"FAIL  {label}: {detail}")
+            print(self.failures[-1])
+
+
+def layers_within(config, top_layer, checks):
+    low, high = config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER")
+    checks.expect(f"routing layers {low} to {high} lie within M1 to {top_layer}",
+                  low in LAYER_ORDER and high in LAYER_ORDER
+                  and LAYER_ORDER.index(low) <= LAYER_ORDER.index(high) <= LAYER_ORDER.index(top_layer),
+                  f"settings give {low} to {high}")
+
+
+def check_supply_pins(design, layers, checks):
+    supply = {n: p["layer"] for n, p in design["pins"].items() if p["use"] in ("POWER", "GROUND")}
+    checks.expect(f"supply pins {sorted(supply)} only on {' or '.join(layers)}",
+                  supply and all(layer in layers for layer in supply.values()), f"{supply}")
+
+
+def check_scan(design, checks):
+    flops = [c for c in design["components"] if re.match(r"(DFF|SDF)", c["master"])]
+    plain = [c for c in flops if not c["master"].startswith("SDF")]
+    checks.expect(f"all {len(flops)} flops are scan flops", flops and not plain,
+                  f"{len(plain)} plain flops, such as {plain[0]['name'] if plain else 'none'} ({plain[0]['master'] if plain else ''})"
+                  if plain else "no flops")
+    open_enable = [c["name"] for c in flops if c["master"].startswith("SDF")
+                   and (c["name"], "SE") not in design["connected"]]
+    checks.expect("every scan flop's SE is connected", not open_enable,
+                  f"{len(open_enable)} open, such as {open_enable[:1]}")
+
+
+def check_tile(design, config, sizes, checks):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = width / height
+    checks.expect(f"tile is {width:.3f} x {height:.3f} um, about four times as wide as tall ({aspect:.2f})",
+                  TILE_ASPECT[0] <= aspect <= TILE_ASPECT[1])
+    pairs = height / ROW_PAIR_UM
+    checks.expect(f"tile height {height:.3f} um is a multiple of {ROW_PAIR_UM} um", abs(pairs - round(pairs)) < 1e-6)
+
+    row_area = sum(length * 0.27 for _, _, length in design["rows"])
+    cell_area = 0.0
+    for component in design["components"]:
+        size = sizes.get(component["master"])
+        if size is None:
+            checks.expect(f"cell {component['master']} is known", False, "missing from the LEFs")
+            return
+        if not component["master"].startswith(("FILLER", "DECAP")):
+            cell_area += size[0] * size[1]
+    utilization = 100.0 * cell_area / row_area
+    checks.expect(f"utilization {utilization:.1f}% is at most {TILE_UTILIZATION_MAX}%",
+                  utilization <= TILE_UTILIZATION_MAX)
+
+    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"}
+    south = {n for n in pins if any(n.startswith(s) for s, _ in PARTNERS)}
+    north = {n for n in pins if any(n.startswith(p) for _, p in PARTNERS)}
+    west = {n for n in pins if n.startswith(WEST_PINS)}
+    checks.expect(f"{len(south)} south and {len(north)} north pins, 261 each", len(south) == len(north) == 261)
+    checks.expect("every pin belongs to an edge", south | north | west == set(pins),
+                  f"{sorted(set(pins) - south - north - west)[:3]}")
+
+    wrong_edge = [n for n in south if pins[n]["y"] is None or pins[n]["y"] > 1.0]
+    wrong_edge += [n for n in north if pins[n]["y"] is None or pins[n]["y"] < height - 1.0]
+    wrong_edge += [n for n in west if pins[n]["x"] is None or pins[n]["x"] > 1.0
+                   or abs(pins[n]["y"] - height / 2) > 0.1 * height]
+    checks.expect("south, north and west pins sit on their edges (west near mid-height)", not wrong_edge,
+                  f"{len(wrong_edge)} misplaced, such as {sorted(wrong_edge)[:3]}")
+
+    unmatched = []
+    for name in south:
+        prefix, partner_prefix = next((s, p) for s, p in PARTNERS if name.startswith(s))
+        partner = pins.get(partner_prefix + name[len(prefix):])
+        pin = pins[name]
+        if (partner is None or partner["x"] is None or pin["x"] is None
+                or abs(partner["x"] - pin["x"]) > 1e-6 or partner["layer"] != pin["layer"]
+                or pin["layer"] != PIN_LAYER):
+            unmatched.append(name)
+    checks.expect(f"every south pin has its north partner at the same x on {PIN_LAYER}", not unmatched,
+                  f"{len(unmatched)} unmatched, such as {sorted(unmatched)[:3]}")
+
+    check_supply_pins(design, (PIN_LAYER,), checks)
+    straps = [s for s in design["straps"] if s[0] == PIN_LAYER]
+    checks.expect(f"{PIN_LAYER} supply straps exist", bool(straps))
+    blocked = []
+    for name in south | north:
+        x = pins[name]["x"]
+        for _, strap_width, sx0, _, sx1, _ in straps:
+            left, right = min(sx0, sx1) - strap_width / 2, max(sx0, sx1) + strap_width / 2
+            if left - STRAP_CLEARANCE_UM - 0.012 < x < right + STRAP_CLEARANCE_UM + 0.012:
+                blocked.append(name)
+                break
+    checks.expect("edge pins keep clear of the supply straps", not blocked,
+                  f"{len(blocked)} too close, such as {sorted(blocked)[:3]}")
+
+    layers_within(config, TOP_LAYER["tile"], checks)
+    high = [w for w in design["wires"] if LAYER_ORDER.index(w) > LAYER_ORDER.index(TOP_LAYER["tile"])]
+    checks.expect("no signal wire above M5", not high, f"{len(high)} segments")
+    check_scan(design, checks)
+
+
+def check_top(design, config, sizes, checks):
+    x0, y0, x1, y1 = design["die"]
+    tiles = sorted((c for c in design["components"] if c["master"] == "iso_tile"),
+                   key=lambda c: int(re.search(r"\[(\d+)\]", c["name"]).group(1)))
+    checks.expect(f"{len(tiles)} tiles placed", len(tiles) == TILES and all(t["x"] is not None for t in tiles))
+    if len(tiles) != TILES:
+        return
+    tile_width, tile_height = sizes["iso_tile"]
+    checks.expect("tiles upright, in one column", all(t["orient"] == "N" for t in tiles)
+                  and len({t["x"] for t in tiles}) == 1)
+    order = [t["y"] for t in tiles]
+    checks.expect("tile 0 at the south, the rest in order", order == sorted(order))
+    channels = [b - a - tile_height for a, b in zip(order, order[1:])]
+    bad = [c for c in channels if c <= 0 or c > CHANNEL_MAX_UM or abs(c / ROW_PAIR_UM - round(c / ROW_PAIR_UM)) > 1e-6]
+    checks.expect(f"channels of {min(channels):.2f} to {max(channels):.2f} um, at most {CHANNEL_MAX_UM} um in row pairs",
+                  not bad, f"{bad[:3]}")
+
+    column_x0 = tiles[0]["x"]
+    column_x1 = column_x0 + tile_width
+    cells = [c for c in design["components"] if c["master"] != "iso_tile" and c["x"] is not None]
+    inside = []
+    for cell in cells:
+        width, height = sizes.get(cell["master"], (0.0, 0.0))
+        if cell["x"] + width > column_x0 and cell["x"] < column_x1 and cell["y"] + height > order[0]:
+            inside.append(cell["name"])
+    checks.expect("no cell in the column or its channels", not inside,
+                  f"{len(inside)}, such as {inside[:3]}")
+
+    band_top = max((c["y"] + sizes.get(c["master"], (0, 0))[1] for c in cells if c["x"] >= column_x0), default=0.0)
+    checks.expect(f"logic band under tile 0 is about {BAND_UM:.0f} um ({order[0] - y0:.2f} um to tile 0)",
+                  band_top <= order[0] and abs(order[0] - y0 - BAND_UM) < 2.0)
+    strip = column_x0 - x0
+    checks.expect(f"clock strip is about {STRIP_UM:.0f} um wide ({strip:.2f} um)", abs(strip - STRIP_UM) < 1.5)
+    foreign = [c["name"] for c in cells if c["x"] < column_x0 and c["y"] >= order[0]
+               and not c["master"].startswith(STRIP_CELLS)]
+    checks.expect("the clock strip holds only ties, taps and buffers", not foreign,
+                  f"{len(foreign)}, such as {foreign[:3]}")
+
+    pins = {n: p for n, p in design["pins"].items() if p["use"] == "SIGNAL"}
+    off_south = [n for n, p in pins.items() if p["y"] is None or p["y"] > 1.0]
+    checks.expect(f"all {len(pins)} block ports on the south edge", not off_south,
+                  f"{len(off_south)} elsewhere, such as {sorted(off_south)[:3]}")
+    check_supply_pins(design, ("M8", "M9"), checks)
+
+    layers_within(config, TOP_LAYER["top"], checks)
+    high = [w for w in design["wires"] if LAYER_ORDER.index(w) > LAYER_ORDER.index(TOP_LAYER["top"])]
+    checks.expect("no signal wire on M8 or M9", not high, f"{len(high)} segments")
+    check_scan(design, checks)
+
+
+def main(argv):
+    if len(argv) < 5 or argv[1] not in ("tile", "top"):
+        print(__doc__)
+        return 2
+    level, def_path, config_path, lefs = argv[1], argv[2], argv[3], argv[4:]
+    design = read_def(def_path)
+    config = read_config(config_path)
+    sizes = read_lef_sizes(lefs)
+    checks = Checks()
+    (check_tile if level == "tile" else check_top)(design, config, sizes, checks)
+    if checks.failures:
+        print(f"{len(checks.failures)} floorplan checks failed for {def_path}")
+        return 1
+    print(f"floorplan checks passed for {def_path}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
