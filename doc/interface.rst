@@ -424,6 +424,9 @@ two of its replies are waiting is dropped and counts in that tile's (or the
 top's) READ_DROPS. A reply leaves within 200 cycles of its read, plus 65 cycles for every output
 frame that overlaps that time.
 
+A reply of the top leaves at least 3 cycles after its read's data word, and a
+reply of tile k at least 3 + 3k cycles after it.
+
 Replies wait while an output frame passes the tile. When H is the cycle in
 which an output header leaves, a read to tile 0, 1, 2 or 3, or to the top,
 whose data word arrives from H + 5 to H + 20 finds the replies of earlier reads

@@ -14,6 +14,9 @@ COUNTER_SETTLE = 200
 REPLY_WINDOW = 200
 COUNTER_LIMIT = 0xFFFF
 
+# Output after the first low sample e of a reset: a frame or reply may still leave at e and e + 1, nothing later.
+RESET_IN_FLIGHT = 2
+
 # Capture of a cancelled event is certain only for slot pairs this many cycles before the cancel.
 CANCEL_CAPTURE_MARGIN = 16
 
@@ -21,6 +24,15 @@ CANCEL_CAPTURE_MARGIN = 16
 BLOCKED_FIRST = 5
 BLOCKED_LAST = 20
 BLOCKED_TILES = 4
+
+# A read's data word is sampled into the top, its command climbs the lane one tile a cycle, and the reply comes
+# down the result chain through two flops a tile to the output flop. No reply can leave sooner than this.
+TOP_REPLY_FLOOR = 1
+
+
+def reply_floor(read):
+    return TOP_REPLY_FLOOR if read.top else 3 + 3 * read.tile
+
 
 PACKAGE_SOURCE = Path(__file__).resolve().parent.parent / "rtl" / "iso_pkg.sv"
 
@@ -123,6 +135,7 @@ class Read:
     deadline: int = None
     word: int = None
     ambiguous: bool = False
+    vanished: bool = False
 
 
 @dataclass
@@ -143,6 +156,7 @@ class Event:
     track_drops: list = None
     candidate_drops: list = None
     discarded: bool = False
+    cut: bool = False
 
     def pairs(self):
         for index in range(1, SLOTS + 1):
@@ -169,6 +183,7 @@ class Outcome:
     resets: list
     counters: dict
     problems: list
+    cut_frames: list = field(default_factory=list)
 
     def final_counter(self, key):
         epoch = len(self.resets)
@@ -287,10 +302,10 @@ class IsoModel:
                 continue
             self.clock(cycle, ports)
 
-        frames = self.schedule_frames()
-        replies = self.answer_reads(frames)
+        frames, cut_frames = self.schedule_frames()
+        replies = self.answer_reads(frames, cut_frames)
         outcome = Outcome(self.depth, self.latency, len(cycles), frames, replies, self.reads, self.events,
-                          self.resets, self.counters, self.problems)
+                          self.resets, self.counters, self.problems, cut_frames)
         if strict and self.problems:
             raise Ambiguous("\n".join(self.problems))
         return outcome
@@ -331,11 +346,9 @@ class IsoModel:
         event = self.open
         timeout = False
         if event is not None and len(event.headers) == 1:
-            first_link, (first_cycle, _) = next(iter(event.headers.items()))
+            first_cycle = next(iter(event.headers.values()))[0]
             if cycle - first_cycle > LINK_SKEW:
                 timeout = True
-                if any(index != first_link for index, _ in headers):
-                    self.problem(cycle, "partner header in the cycle of the missing-header cancel")
 
         if headers and event is None:
             event = Event(self.epoch)
@@ -476,25 +489,28 @@ class IsoModel:
     # OUTPUT FRAMES
 
     def schedule_frames(self):
+        # A frame that a reset may cut short is not expected at all. Its header and first results may leave or
+        # not, and the testbench ignores a frame that overlaps a reset.
         frames = []
+        cut_frames = []
         for event in self.events:
             if event.cancelled or event.tiles is None:
                 continue
             header_cycle = event.last_word + self.latency
+            words = [header_word(event.headers[0][1], event.headers[1][1])] + frame_results(event.tiles)
+            frame = Frame(event, event.last_word, header_cycle, words)
             later_resets = [e for e in self.resets if e > event.closed]
             if later_resets:
                 start = later_resets[0]
-                if header_cycle >= start + 2:
+                if header_cycle >= start + RESET_IN_FLIGHT:
                     event.discarded = True
                     continue
                 if header_cycle + FRAME_WORDS - 1 >= start:
-                    self.problem(start, "reset while the frame of the event ending at %d may be leaving"
-                                 % event.last_word)
-                    event.discarded = True
+                    event.cut = True
+                    cut_frames.append(frame)
                     continue
-            words = [header_word(event.headers[0][1], event.headers[1][1])] + frame_results(event.tiles)
-            frames.append(Frame(event, event.last_word, header_cycle, words))
-        return frames
+            frames.append(frame)
+        return frames, cut_frames
 
     # READS AND REPLIES
 
@@ -506,6 +522,18 @@ class IsoModel:
             if extended == limit:
                 return limit
             limit = extended
+
+    def earliest_reply(self, frames, read):
+        # Replies never leave inside a frame, including one that a reset cuts short before its end.
+        cycle = read.cycle + reply_floor(read)
+        moved = True
+        while moved:
+            moved = False
+            for frame in frames:
+                if frame.header_cycle <= cycle <= frame.header_cycle + FRAME_WORDS - 1:
+                    cycle = frame.header_cycle + FRAME_WORDS
+                    moved = True
+        return cycle
 
     def blocked(self, frames, earlier, later, read):
         if not read.top and read.tile >= BLOCKED_TILES:
@@ -524,12 +552,13 @@ class IsoModel:
                          % ("/".join(map(str, read.counter)), read.link, settled, possible))
         return settled
 
-    def answer_reads(self, frames):
+    def answer_reads(self, frames, cut_frames):
         replies = []
         answered = {}
+        occupied = sorted(frames + cut_frames, key=lambda f: f.header_cycle)
         for read in sorted(self.reads, key=lambda r: (r.cycle, r.link)):
             target = (read.epoch, read.top, read.tile)
-            read.deadline = self.deadline(frames, read.cycle)
+            read.deadline = self.deadline(occupied, read.cycle)
             waiting = [r for r in answered.get(target, []) if r.deadline >= read.cycle]
             if len(waiting) >= 2:
                 held = [r for r in waiting if self.blocked(frames, r.cycle, read.cycle, read)]
@@ -542,8 +571,11 @@ class IsoModel:
             answered.setdefault(target, []).append(read)
             later_resets = [e for e in self.resets if e > read.cycle]
             if later_resets and read.deadline >= later_resets[0]:
-                self.problem(read.cycle, "reply on link %d may still wait at the reset at %d"
-                             % (read.link, later_resets[0]))
+                if self.earliest_reply(occupied, read) >= later_resets[0]:
+                    read.vanished = True
+                else:
+                    self.problem(read.cycle, "reply on link %d may or may not leave before the reset at %d"
+                                 % (read.link, later_resets[0]))
                 continue
             replies.append(read)
 

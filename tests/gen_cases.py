@@ -22,8 +22,16 @@ SETTLE = 205
 PT_MAX = 0x3FFF
 
 TILE_CONFIG_NAMES = ["ETA_LO", "ETA_HI", "INNER_R2", "OUTER_R2", "RATIO0", "RATIO1", "RATIO2", "RATIO3"]
+TILE_ADDRESS_NAMES = {addr: name for name, addr in TILE_ADDRESS.items()}
+TOP_ADDRESS_NAMES = {addr: name for name, addr in TOP_ADDRESS.items()}
 TILE_COUNTER_NAMES = ["TRACK_DROPS", "CAND_DROPS", "TRUNCATED", "READ_DROPS", "EVENTS"]
 TOP_COUNTER_NAMES = ["LINK0_BAD_FRAMES", "LINK1_BAD_FRAMES", "CANCELLED", "BAD_PACKETS", "READ_DROPS", "EVENTS"]
+
+# Cycles from the data words of two reads of the top to the last output header of each run. The reply delay of
+# the top is not specified, so the runs spread the offset to have a reply waiting as some header leaves.
+HEADER_READ_OFFSET = {"workload": 2, "r1_frame_mix": 3, "r1_bad_frames": 4, "r2_replay": 5, "r3_collisions": 6,
+                      "r4_readback": 7, "r5_reset_short": 8, "r5_reset_long": 9, "strips": 4, "config": 5,
+                      "link_sync": 3, "ties": 6}
 
 
 def eta_range(k):
@@ -45,6 +53,7 @@ class Case:
         self.fixes = fixes or {}
         self.stim = Stimulus(RESET_CYCLES)
         self.expected = {}
+        self.placed = []
 
     def junk(self, bits=40):
         return self.rng.getrandbits(bits)
@@ -72,6 +81,7 @@ class Case:
         else:
             addr = TILE_ADDRESS[name] if isinstance(name, str) else name
         addr = self.fixes.get((cycle + 1, link), addr)
+        self.placed.append((cycle + 1, target))
         if target == "top":
             self.stim.read_top(link, cycle, addr, self.junk())
         else:
@@ -99,6 +109,10 @@ class Case:
     def read_rounds(self, start, reads):
         # Each target gets at most two reads in one round, and rounds are spaced so that a round's replies
         # have left before the next round's second read of the same target arrives.
+        data = start - FRAME_WORDS - SETTLE - HEADER_READ_OFFSET[self.name]
+        recent = sum(1 for cycle, target in self.placed if target == "top" and data - 400 < cycle <= data)
+        for link, name in list(enumerate(("SCRATCH", 0x01)))[:max(0, 2 - recent)]:
+            self.read(link, data - 1, "top", name)
         queues = {}
         for target, name in reads:
             queues.setdefault(target, []).append(name)
@@ -332,14 +346,24 @@ def build_bad_frames(case):
     case.event(1560, 1560, event())
     with_reserved = modest_event(case) + [reserved(case.junk()) for _ in range(20)]
     rng.shuffle(with_reserved)
-    last = case.event(1710, 1710, with_reserved)
+    case.event(1710, 1710, with_reserved)
+    # soe high in slot 60 of link 0 cuts the frame and opens none, so the next header 90 cycles later is on time
+    case.event(1860, 1860, event(), lengths=(59, SLOTS))
+    case.stim.put(0, 1920, case.junk(12), soe=1)
+    for cycle in range(1921, 1860 + SLOTS + 1):
+        case.stim.put(0, cycle, null(case.junk()))
+    case.event(2010, 2010, event())
+    # partner header in the cycle of the cancel, which still counts for that link's spacing
+    case.event(2160, 2160 + 9, event())
+    case.event(2312, 2317, event())
+    last = case.event(2470, 2470, event())
     case.read(0, 165, 3, "RATIO2")
     case.read(1, 660 + SLOTS + 5, "top", "SCRATCH")
     final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
     reads = [("top", name) for name in TOP_COUNTER_NAMES]
     reads += [(5, "TRACK_DROPS"), (6, "CAND_DROPS"), (5, "EVENTS"), (6, "TRACK_DROPS")]
     case.read_rounds(final, reads)
-    case.expected.update(events=7, cancelled=5, bad0=2, bad1=3)
+    case.expected.update(events=9, cancelled=8, bad0=3, bad1=4)
 
 
 def check_bad_frames(case, outcome, lines):
@@ -351,6 +375,10 @@ def check_bad_frames(case, outcome, lines):
     assert final(("top", "LINK0_BAD_FRAMES")) == case.expected["bad0"]
     assert final(("top", "LINK1_BAD_FRAMES")) == case.expected["bad1"]
     assert final(("tile", 5, "TRACK_DROPS")) == 2 and final(("tile", 6, "CAND_DROPS")) == 2
+    late = [e for e in cancelled if e.closed == 2169][0]
+    assert {k: t for k, (t, _) in late.headers.items()} == {0: 2160, 1: 2169}
+    kept = [f.event.headers[0][0] for f in outcome.frames]
+    assert 2010 in kept and 2470 in kept and 2312 not in kept
     for event in cancelled:
         lines.append("cancelled at %d: %s" % (event.closed, event.cancel_reason))
 
@@ -629,49 +657,136 @@ def check_readback(case, outcome, lines):
 
 # R5: RESET
 
-def build_reset(case, length):
+def hold_traffic(case, release):
+    # Link words at every edge of the hold that a shorter hold would take: packets on link 0, each after an idle
+    # cycle, and on link 1 a header with some slots and a lone header at the last held edge.
+    first = release - 18
+    case.write(0, first + 2, "top", "SCRATCH", 0x0BAD)
+    case.read(0, first + 5, "top", "SCRATCH")
+    case.write(0, first + 8, "all", "RATIO0", 3)
+    case.read(0, first + 11, 2, "ETA_LO")
+    case.write(0, first + 14, "top", "SCRATCH", 0x0BEE)
+    case.stim.put(1, first + 4, case.junk(12), soe=1)
+    for cycle in range(first + 5, first + 11):
+        case.stim.put(1, cycle, track(50, 0, 0) if cycle % 2 else null(case.junk()))
+    case.read(1, first + 12, "top", "EVENTS")
+    case.stim.put(1, release - 1, case.junk(12), soe=1)
+
+
+def build_reset(case, length, discard_after, cut_after):
+    # Reset 1 falls while event 3 is on its way to the output and event 4 is half received. Reset 2 falls in
+    # the middle of an output frame, whose later results are still coming down the column.
     lasts = []
-    for n in range(3):
+    for n in range(4):
         start = FIRST_HEADER + PERIOD * n
         lasts.append(case.event(start, start + 2, modest_event(case, tracks=10, candidates=4)))
-    # configuration before the reset, read back well before it
     case.write(0, lasts[0] + 3, "top", "SCRATCH", 0x5A5A)
     case.write(1, lasts[0] + 4, 5, "OUTER_R2", 700)
     case.read(0, lasts[0] + 8, "top", "SCRATCH")
     case.read(1, lasts[0] + 8, 5, "OUTER_R2")
-    # the fourth frame is cut by the reset in its middle, its words go on until the hold ends
-    start = FIRST_HEADER + PERIOD * 3
-    reset_at = start + 50
-    release = reset_at + length - 1 + 19
-    case.stim.reset(reset_at, length)
-    cut = release - start - 1
-    objects = modest_event(case, tracks=10, candidates=4)
-    case.event(start, start + 2, objects, lengths=(cut, cut - 2))
-    lasts_after = []
-    for n in range(4):
+
+    # replies still on their way at reset 1, which falls at the earliest right after event 2's frame
+    latency = case.depth * 4 + 60
+    previous_end = lasts[2] + latency + FRAME_WORDS - 1
+    first_reset = max(lasts[3] + discard_after, previous_end + 1)
+    outstanding = [(1, lasts[3] + 14, 15, "RATIO1"), (0, lasts[3] + 14, 14, "ETA_HI")]
+    if first_reset == previous_end + 1:
+        outstanding += [(0, lasts[3] + 2, "top", "SCRATCH"), (1, lasts[3] + 2, 15, "RATIO3"),
+                        (0, lasts[3] + 5, 0, "RATIO2")]
+    for link, cycle, target, name in outstanding:
+        case.read(link, cycle, target, name)
+
+    # event 4 goes on arriving until just after the reset
+    release = first_reset + length - 1 + 19
+    start = lasts[3] + 20
+    case.stim.reset(first_reset, length)
+    case.event(start, start + 2, modest_event(case, tracks=10, candidates=4),
+               lengths=(release - 18 - start, release - 16 - start - 2))
+    hold_traffic(case, release)
+
+    # accepted from edge r + 19, and checked for traces of the hold traffic
+    after = [case.event(release, release, modest_event(case, tracks=10, candidates=4))]
+    case.read(0, after[0] + 3, "top", "SCRATCH")
+    case.read(1, after[0] + 3, 5, "OUTER_R2")
+    case.read(0, after[0] + 6, "top", "LINK1_BAD_FRAMES")
+    case.read(1, after[0] + 6, 9, "RATIO0")
+    case.read(0, after[0] + 9, 2, "READ_DROPS")
+    for n in (1, 2):
         begin = release + PERIOD * n
+        after.append(case.event(begin, begin + n, modest_event(case, tracks=12, candidates=4)))
+
+    # reset 2 in the middle of event 7's output frame, with reads held back by that frame
+    header = after[-1] + latency
+    second_reset = header + cut_after
+    for link, offset, target, name in ((0, 5, 0, "RATIO1"), (1, 5, 3, "OUTER_R2"), (0, 8, 1, "ETA_LO")):
+        case.read(link, header + offset, target, name)
+    case.stim.reset(second_reset, length)
+    second_release = second_reset + length - 1 + 19
+    hold_traffic(case, second_release)
+    lasts_after = []
+    for n in range(2):
+        begin = second_release + PERIOD * n
         lasts_after.append(case.event(begin, begin, modest_event(case, tracks=10, candidates=4)))
-    final = lasts_after[-1] + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    final = lasts_after[-1] + latency + FRAME_WORDS + SETTLE
     reads = [("top", "SCRATCH"), ("top", "EVENTS"), ("top", "CANCELLED"), ("top", "LINK0_BAD_FRAMES"),
-             (5, "OUTER_R2"), (5, "EVENTS")]
+             ("top", "BAD_PACKETS"), (5, "OUTER_R2"), (5, "EVENTS"), (9, "RATIO0")]
     case.read_rounds(final, reads)
-    case.expected.update(frames=2 + 4, release=release, reset_at=reset_at)
+    case.expected.update(resets=[first_reset, second_reset], releases=[release, second_release],
+                         discarded=lasts[3], cut=after[-1], frames=3 + 2 + 2)
 
 
 def check_reset(case, outcome, lines):
-    assert len(outcome.resets) == 2
-    assert outcome.resets[1] == case.expected["reset_at"]
-    assert len(outcome.frames) == case.expected["frames"]
-    first_after = [e for e in outcome.events if e.epoch == 2][0]
-    assert first_after.headers[0][0] == case.expected["release"] == first_after.headers[1][0]
+    expected = case.expected
+    assert outcome.resets[1:] == expected["resets"], outcome.resets
+    assert len(outcome.frames) == expected["frames"], len(outcome.frames)
+    latency = outcome.latency
+
+    # reset 1: event 3 dropped on its way to the output, event 2's frame whole just before
     discarded = [e for e in outcome.events if e.discarded]
-    assert len(discarded) == 1
-    final = outcome.final_counter
-    assert final(("top", "EVENTS")) == 4 and final(("top", "CANCELLED")) == 0
-    lines.append("reset at %d, first header after it at %d (edge r + 19)" % (case.expected["reset_at"],
-                                                                            case.expected["release"]))
-    lines.append("frames kept before the reset: %d, discarded in flight: %d"
-                 % (sum(1 for f in outcome.frames if f.event.epoch == 1), len(discarded)))
+    assert [e.last_word for e in discarded] == [expected["discarded"]]
+    first, second = expected["resets"]
+    assert 20 <= first - expected["discarded"] and expected["discarded"] + latency >= first + 2
+    before = [f for f in outcome.frames if f.header_cycle < first]
+    assert before[-1].header_cycle + FRAME_WORDS - 1 < first
+
+    # hold traffic on both links, a header among it, then headers at exactly r + 19
+    held = []
+    for reset, release in zip(expected["resets"], expected["releases"]):
+        firsts = [e for e in outcome.events if e.headers and min(t for t, _ in e.headers.values()) > reset]
+        assert firsts[0].headers[0][0] == release == firsts[0].headers[1][0]
+        assert not firsts[0].cancelled and not firsts[0].discarded
+        words = [(link, cycle - release + 19) for link in (0, 1) for cycle in range(release - 18, release)
+                 if case.stim.busy(link, cycle)]
+        assert {link for link, _ in words} == {0, 1} and (1, 18) in words
+        assert sum(1 for link, edge in words if case.stim.words[(link, release - 19 + edge)][0]) == 2
+        held.append(words)
+
+    # reads after each hold see reset values only
+    values = {"SCRATCH": 0, "LINK1_BAD_FRAMES": 0, "OUTER_R2": 2391, "RATIO0": 64, "READ_DROPS": 0}
+    checked = 0
+    for read in outcome.replies:
+        if read.epoch >= 2:
+            name = TOP_ADDRESS_NAMES.get(read.addr) if read.top else TILE_ADDRESS_NAMES.get(read.addr)
+            if name in values:
+                assert read.value == values[name], (read, name)
+                checked += 1
+    assert checked >= 8
+    assert outcome.final_counter(("top", "CANCELLED")) == 0 and outcome.final_counter(("top", "BAD_PACKETS")) == 0
+
+    # reset 2 cuts event 7's frame, which is expected nowhere
+    assert [f.last_word for f in outcome.cut_frames] == [expected["cut"]]
+    cut = outcome.cut_frames[0]
+    assert cut.header_cycle + 2 <= second <= cut.header_cycle + FRAME_WORDS - 8
+
+    vanished = [r for r in outcome.reads if r.vanished]
+    assert len(vanished) >= 4 and {r.epoch for r in vanished} == {1, 2}
+    lines.append("reset 1 at %d, %d cycles after event 3's last word; first header after it at %d (edge r + 19)"
+                 % (first, first - expected["discarded"], expected["releases"][0]))
+    lines.append("hold traffic (link:edge) %s" % " ".join("%d:r+%d" % word for word in sorted(held[0])))
+    lines.append("reset 2 at %d, %d cycles into the frame of the event ending at %d"
+                 % (second, second - cut.header_cycle, cut.last_word))
+    lines.append("replies that vanish: %s" % ", ".join("%s at %d" % ("top" if r.top else "tile %d" % r.tile, r.cycle)
+                                                      for r in vanished))
 
 
 # STRIPS
@@ -721,11 +836,17 @@ def build_strips(case):
                 objects.append(track(33 + neighbour, case.eta(neighbour), wrap(phi + rng.randint(-10, 40))))
     events.append(objects)
 
+    writes, objects = radius_event(case)
+    events.append(objects)
+
     last = None
     for n, objects in enumerate(events):
         start = FIRST_HEADER + PERIOD * n
         if n == 2:
             case.write(0, start - 10, "all", "OUTER_R2", 8191)
+        if n == 3:
+            for index, (k, name, value) in enumerate(writes):
+                case.write(index % 2, start - 18 + 3 * (index // 2), k, name, value)
         if isinstance(objects, tuple):
             last = case.event(start, start + 1, objects[1])
         else:
@@ -736,7 +857,58 @@ def build_strips(case):
         reads += [(k, "ETA_LO"), (k, "ETA_HI")]
     reads += [(k, name) for k in (0, 15, 8) for name in ("TRACK_DROPS", "CAND_DROPS")]
     case.read_rounds(final, reads)
-    case.expected.update(events=len(events))
+    case.expected.update(events=len(events), writes=writes)
+
+
+def radius_event(case):
+    # Tracks of a neighbour strip lie up to 97 units from a candidate in eta, so |deta| saturates at 63, and
+    # tracks sit exactly on the inner and outer radii of each tile. pT values are powers of two, so each
+    # sum shows which tracks were added. Tile 4 gets ETA_LO above ETA_HI and captures nothing.
+    rng = case.rng
+    writes = [(2, "INNER_R2", 3969), (6, "OUTER_R2", 7938), (10, "INNER_R2", 2000), (10, "OUTER_R2", 5000),
+              (13, "INNER_R2", 7937), (4, "ETA_LO", STRIP_BOUNDS[5]), (4, "ETA_HI", STRIP_BOUNDS[4])]
+    objects = [candidate(3000, STRIP_BOUNDS[4] + 20, -100, 1), track(40, STRIP_BOUNDS[4], -90),
+               track(41, STRIP_BOUNDS[5] - 1, -110)]
+
+    def cone(k, eta, phi, offsets, obj_type=0):
+        objects.append(candidate(9000, eta, phi, obj_type))
+        for bit, (deta, dphi) in enumerate(offsets):
+            objects.append(track(1 << bit, eta + deta, wrap(phi + dphi)))
+
+    # tile 2, inner 3969 and outer 8191: dr2 3969 excluded, 3970 added, 96 and 60 added only when saturated
+    low = STRIP_BOUNDS[2]
+    cone(2, low, 0, [(70, 0), (70, -1), (96, 60), (62, 9), (63, 0), (1, 63), (-40, 30)])
+    # tile 6, outer 7938: 63 and 63 on the outer radius, with and without saturation
+    high = STRIP_BOUNDS[7] - 1
+    cone(6, high, 300, [(-97, 63), (-63, -63), (-80, 50), (-80, 62), (-5, 64), (-97, -62)], 1)
+    # tile 10, inner 2000 and outer 5000: both radii met exactly
+    low = STRIP_BOUNDS[10]
+    cone(10, low + 2, -300, [(50, 50), (50, 51), (40, 20), (40, 21), (70, 30), (90, 10), (-45, 5)], 2)
+    # tile 13, inner 7937: only dr2 7938 is added
+    high = STRIP_BOUNDS[14] - 1
+    cone(13, high, 511, [(-96, 63), (-63, -62), (-64, -63), (-90, 0), (-63, 63)], 3)
+    # tile 8, outer 8191 from the earlier write: neighbour tracks at random distances
+    for _ in range(2):
+        eta = rng.choice((STRIP_BOUNDS[8], STRIP_BOUNDS[9] - 1))
+        phi = rng.randrange(-512, 512)
+        objects.append(candidate(rng.randint(2000, 9000), eta, phi, rng.randrange(4)))
+        for _ in range(5):
+            neighbour = rng.choice((7, 9))
+            objects.append(track(rng.randint(1, 900), case.eta(neighbour), wrap(phi + rng.randint(-63, 63))))
+    return writes, objects
+
+
+def cone_variant(result, config, saturate=True, inner_included=False, outer_included=True):
+    total = 0
+    for t in result.considered:
+        deta = abs(t.eta - result.candidate.eta)
+        adeta = min(deta, 63) if saturate else deta
+        adphi = min(abs(wrap(t.phi - result.candidate.phi)), 63)
+        dr2 = adeta * adeta + adphi * adphi
+        inside = dr2 >= config["INNER_R2"] if inner_included else dr2 > config["INNER_R2"]
+        inside = inside and (dr2 <= config["OUTER_R2"] if outer_included else dr2 < config["OUTER_R2"])
+        total += t.pt if inside else 0
+    return min(total, SUM_LIMIT)
 
 
 def check_strips(case, outcome, lines):
@@ -750,7 +922,30 @@ def check_strips(case, outcome, lines):
             captured.update(t.eta for t in f.event.captured_tracks[k])
             captured.update(c.eta for c in f.event.captured_candidates[k])
     assert not captured & {-392, 392, -512, 511} and {-391, 391} <= captured
+
+    # each rule of the cone decides some sums of the last event
+    frame = outcome.frames[-1]
+    changed = Counter()
+    for tile in frame.event.tiles:
+        config = frame.event.config[tile.tile]
+        for result in tile.results:
+            assert result.sum == cone_variant(result, config)
+            for rule, options in (("deta not saturated", dict(saturate=False)),
+                                  ("inner radius included", dict(inner_included=True)),
+                                  ("outer radius excluded", dict(outer_included=False))):
+                if cone_variant(result, config, **options) != result.sum:
+                    changed[rule] += 1
+    assert len(changed) == 3 and changed["deta not saturated"] >= 4, changed
+    far = sum(1 for tile in frame.event.tiles for result in tile.results for t in result.considered
+              if abs(t.eta - result.candidate.eta) > 63)
+    config = frame.event.config
+    assert all(config[k][name] == value for k, name, value in case.expected["writes"])
+    strip4 = [obj for k in range(TILES) for obj in frame.event.captured_tracks[k] + frame.event.captured_candidates[k]
+              if STRIP_BOUNDS[4] <= obj.eta < STRIP_BOUNDS[5]]
+    assert strip4 == []
     lines.append("capture drops per end tile: 1 track, 1 candidate (tiles 0, 8, 15)")
+    lines.append("last event: %d window tracks beyond 63 in eta; sums that change if %s"
+                 % (far, ", ".join("%s: %d" % item for item in sorted(changed.items()))))
     lines.append("eta range captured: %d to %d" % (min(captured), max(captured)))
 
 
@@ -1035,8 +1230,8 @@ RUNS = [
     ("r2_replay", 104, build_replay, check_replay, False),
     ("r3_collisions", 105, build_collisions, check_collisions, False),
     ("r4_readback", 106, build_readback, check_readback, False),
-    ("r5_reset_short", 107, lambda case: build_reset(case, 1), check_reset, False),
-    ("r5_reset_long", 108, lambda case: build_reset(case, 40), check_reset, False),
+    ("r5_reset_short", 107, lambda case: build_reset(case, 1, 0, 32), check_reset, False),
+    ("r5_reset_long", 108, lambda case: build_reset(case, 40, 60, 17), check_reset, False),
     ("strips", 109, build_strips, check_strips, False),
     ("config", 110, build_config, check_config, False),
     ("link_sync", 111, build_link_sync, check_link_sync, False),
@@ -1082,9 +1277,11 @@ def summary(case, cycles, outcome, fixes):
     frames = outcome.frames
     results = [r for f in frames for t in f.event.tiles for r in t.results]
     accepted = sum(1 for e in outcome.events if not e.cancelled)
-    lines = ["%s: %d cycles, %d events (%d cancelled, %d discarded by reset), %d frames, %d replies, %d reads dropped"
+    lines = ["%s: %d cycles, %d events (%d cancelled, %d discarded and %d cut by reset), %d frames, %d replies "
+             "(%d lost to reset), %d reads dropped"
              % (case.name, len(cycles), len(outcome.events), len(outcome.events) - accepted,
-                sum(1 for e in outcome.events if e.discarded), len(frames), len(outcome.replies),
+                sum(1 for e in outcome.events if e.discarded), len(outcome.cut_frames), len(frames),
+                len(outcome.replies), sum(1 for r in outcome.reads if r.vanished),
                 sum(1 for r in outcome.reads if r.dropped)),
              "rst_n low at edges 0 to %d, first word accepted at edge %d; latency %d at D = %d"
              % (RESET_CYCLES - 1, RESET_CYCLES - 1 + 19, outcome.latency, outcome.depth),

@@ -1,9 +1,11 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.iso_model import TILE_ADDRESS, IsoModel, reset_config  # noqa: E402
+from model.iso_model import TILE_ADDRESS, TOP_ADDRESS, Ambiguous, IsoModel, reset_config  # noqa: E402
 from model.isolation import STRIP_BOUNDS, signed10, wrap_dphi  # noqa: E402
 from model.stimulus import Stimulus, candidate, track  # noqa: E402
 
@@ -155,3 +157,61 @@ def test_first_word_accepted_at_r_plus_19():
     late = IsoModel(DEPTH).run(stimulus.cycles(400))
     assert [f.last_word for f in late.frames] == [last]
     assert late.frames[0].header_cycle == last + 60 + 4 * DEPTH
+
+
+# OUTPUT IN FLIGHT AT A RESET
+
+def run_with_reset(offset, reads=(), length=1):
+    # offsets count from the header of the only event
+    stimulus = Stimulus()
+    last = stimulus.event(330, 330, [candidate(400, 10, 0), track(50, 19, 48)])
+    header = last + 60 + 4 * DEPTH
+    for link, data_offset, tile, name in reads:
+        if tile == "top":
+            stimulus.read_top(link, header + data_offset - 1, TOP_ADDRESS[name])
+        else:
+            stimulus.read(link, header + data_offset - 1, tile, TILE_ADDRESS[name])
+    stimulus.reset(header + offset, length)
+    outcome = IsoModel(DEPTH).run(stimulus.cycles(header + offset + 400))
+    return last, header, outcome
+
+
+def test_frame_left_before_the_reset_is_kept():
+    last, header, outcome = run_with_reset(65)
+    assert [f.last_word for f in outcome.frames] == [last]
+    assert outcome.cut_frames == []
+
+
+def test_frame_under_the_reset_is_expected_nowhere():
+    for offset in (64, 30, 0, -1):
+        last, header, outcome = run_with_reset(offset, length=3)
+        assert outcome.frames == []
+        assert [f.last_word for f in outcome.cut_frames] == [last]
+
+
+def test_event_two_edges_after_the_reset_is_discarded():
+    for offset in (-2, -80):
+        last, header, outcome = run_with_reset(offset)
+        assert outcome.frames == [] and outcome.cut_frames == []
+        assert [e.discarded for e in outcome.events] == [True]
+
+
+def test_replies_that_cannot_leave_before_the_reset_vanish():
+    # a reply from tile 15 needs at least 48 cycles, and none leaves inside the frame
+    reads = [(0, -400, 3, "RATIO0"), (1, -2, 15, "RATIO1"), (0, 5, "top", "SCRATCH")]
+    last, header, outcome = run_with_reset(45, reads)
+    assert [(r.tile, r.addr) for r in outcome.replies] == [(3, TILE_ADDRESS["RATIO0"])]
+    assert sum(r.vanished for r in outcome.reads) == 2
+    assert outcome.cut_frames and not outcome.frames
+
+
+def test_reply_that_may_leave_before_the_reset_is_refused():
+    with pytest.raises(Ambiguous):
+        run_with_reset(65, [(1, -20, 0, "RATIO1")])
+
+
+def test_reply_from_the_far_end_of_the_column_is_still_on_its_way():
+    last, header, outcome = run_with_reset(-2, [(0, -40, 15, "ETA_LO")])
+    assert outcome.replies == [] and outcome.reads[0].vanished
+    with pytest.raises(Ambiguous):
+        run_with_reset(-2, [(0, -40, 5, "ETA_LO")])
