@@ -16,7 +16,7 @@ planned figure, and the run records replace each one as the runs reach it.
 Outline
 -------
 
-The block is about 184 um wide and 772 um tall (planned), with the tile column
+The block is 205.2 um wide and 840.24 um tall (placed), with the tile column
 above a band of top-level logic and a clock strip along the west side. Every
 port sits on the south edge, and ``clk`` enters at the south-west corner. The
 exact pin positions and layers come with the block's LEF.

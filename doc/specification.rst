@@ -273,9 +273,8 @@ about 11,700 cells against 8,500 planned, because its pipeline registers hold
 twelve 35-bit words at each of five stages.
 
 We take an average of about 0.165 um2 a cell, which gives 4,300 um2 for the
-tile's 26,000 cells. The last column is the height of a band across the full
-tile width (178 um) that holds the unit at 54% utilization, and it guides the
-placement below.
+tile's 26,000 cells. The last column is the height of a band across the
+planned tile width (178 um) that holds the unit at 54% utilization.
 
 .. list-table:: Tile size by unit (planned)
    :header-rows: 1
@@ -329,35 +328,41 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
-At 54% utilization the tile's 4,300 um2 of cells need about 7,960 um2. The
-column wants tiles about four times as wide as they are tall, so the outline
-is about 178 um wide and 44.5 um tall.
+The plan took 4,300 um2 of cells, which at 54% utilization needs about
+7,960 um2, or 178 x 44.5 um at four to one. The first placed tile is larger.
+Synthesis gives 4,240 um2 at D = 12, the scan swap adds 0.073 um2 to each of
+6,666 flops (490 um2), and taps, port buffers and placement repair bring the
+tile to about 4,930 um2. With 3% more for the clock tree and hold repair the
+tile holds about 5,080 um2, and 54% of the core asks for 9,400 um2.
 
-Rows are 0.27 um high, so 44.5 um is 165 rows. The M1 and M2 rails alternate
-VDD and VSS from row to row, and only an even number of rows puts the same
-rail on both edges. That lets every tile sit on the top's rail grid in the same
-orientation, so the tile height must be a multiple of 0.54 um. We take 166
-rows, 44.82 um, and the utilization is then 4,300 / (178 x 44.82) = 53.9%.
+Rows are 0.27 um high. The M1 and M2 rails alternate VDD and VSS from row to
+row, and only an even number of rows puts the same rail on both edges. That
+lets every tile sit on the top's rail grid in the same orientation, so the
+tile height is a multiple of 0.54 um. The width is a multiple of 0.432 um, the
+common multiple of the 0.054 um site and the 0.048 um M5 pitch, so that pins
+and straps sit on tracks in every tile.
 
-The outline is sized from the first scan netlist, so that its cells fill 54%
-of it. Buffers added later by repair and the clock tree come on top of that.
+- die 197.424 x 49.14 um, a ratio of 4.0 to 1
+- core 195.264 um by 178 rows (48.06 um), 9,384 um2, with one row pair and
+  1.08 um of margin at the edges
+- 52.5% utilization after placement (run place_197x49), which leaves the
+  clock tree and hold repair about 1.5 points below the 54% target
 
 Column and block
 ~~~~~~~~~~~~~~~~
 
 The channels between tiles are plain, with no cells, and are 2.16 um high,
 the multiple of 0.54 um nearest 2 um and well under the 10 um limit. The tile
-pitch is therefore 46.98 um, and the column of sixteen tiles is
-16 x 44.82 + 15 x 2.16 = 749.5 um tall.
+pitch is therefore 51.30 um, and the column of sixteen tiles is
+16 x 49.14 + 15 x 2.16 = 818.64 um tall.
 
-The top's logic sits in a band below tile 0. Its 1,990 um2 of cells at 54%
-need about 3,680 um2, which across the block's width is 20 um. We take 74
-rows, 19.98 um, and a 2.16 um channel between the band and tile 0. The top
-also owns a strip of standard-cell rows about 6 um wide along the west side
-of the column, which holds the column's clock tree, the ``scan_en`` buffers
-and the ``tile_id`` tie cells, and no other logic.
+The top's logic sits in a band of 20.52 um of rows below tile 0, which
+starts 21.06 um above the die's edge. The top also owns a strip of standard
+cell rows 6.91 um wide along the west side of the column, which holds the
+column's clock tree, the ``scan_en`` buffers and the ``tile_id`` tie cells,
+and no other logic.
 
-.. list-table:: Floorplan (planned)
+.. list-table:: Floorplan (built to placement)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -365,23 +370,23 @@ and the ``tile_id`` tie cells, and no other logic.
      - Size (um)
      - Note
    * - tile
-     - 178 x 44.82
-     - 166 rows
-   * - channel between tiles, and between the band and tile 0
+     - 197.424 x 49.14
+     - 178 rows in the core
+   * - channel between tiles
      - 2.16
      - plain
    * - column
-     - 178 x 749.5
-     - sixteen tiles
+     - 197.424 x 818.64
+     - sixteen tiles, at x = 6.912
    * - top band
-     - 184 x 19.98
-     - 74 rows
+     - 204.12 x 20.52
+     - below tile 0
    * - clock strip
-     - 6 x 751.7
+     - 6.91 wide
      - west of the column
    * - block
-     - 184 x 771.7
-     - about 184 x 772
+     - 205.2 x 840.24
+     - die
 
 All block ports sit on the south edge of the band, and ``clk`` enters at its
 south-west corner, at the foot of the clock strip. The top's supply grid is

@@ -1,0 +1,6 @@
+run,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth_d12,tile,synthesis,1,0,,,,4237,29122 cells at WINDOW_DEPTH 12 (31085 at 16; 33120 at 20); estimate of the synthesis tool with layout wires
+synth_top,top,synthesis,,,,,,595,3708 cells with tiles as black boxes
+place_178x55,tile,detailed placement,27,0,-29.6,,,4930,first floorplan 177.984 x 54.54 um (3.3 to 1); ideal clocks
+place_197x49,tile,detailed placement,66,0,-29.6,,,4926,floorplan 197.424 x 49.14 um (4.0 to 1); 52.5% utilization; 32351 cells; SLVT 4.6%; ideal clocks
+place_top,top,detailed placement,315,0,-0.7,,,,sixteen placed-tile abstracts; 11385 top cells before the clock tree

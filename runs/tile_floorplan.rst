@@ -1,0 +1,33 @@
+Tile floorplan to four to one
+=============================
+
+The first placed tile used the plan's width of 177.984 um and grew in
+height to reach 54% utilization: 54.54 um, a ratio of 3.3 to 1. The plan's
+44.5 um came from 4,300 um2 of cells, while synthesis, the scan swap
+(0.073 um2 more for each of 6,666 flops), taps, port buffers and repair give
+about 4,930 um2 at placement and an estimated 5,080 um2 after the clock tree
+and hold repair. At 54% that asks for 9,400 um2 of core.
+
+The requirements ask for tiles about four times as wide as tall, so we kept
+the area and changed the shape: a die of 197.424 x 49.14 um (a width that is
+a multiple of both the 0.054 um site and the 0.048 um M5 pitch, a height of
+whole row pairs) with a core of 195.264 um by 178 rows. The top's die follows
+at 205.2 x 840.24 um, with a tile pitch of 51.30 um and the M6 straps at a
+pitch of 8.55 um so that none lies in a channel.
+
+=========================== =============== ===============
+Run                         place_178x55    place_197x49
+=========================== =============== ===============
+Die (um)                    177.984 x 54.54 197.424 x 49.14
+Aspect ratio                3.3             4.0
+Utilization after placement 52.4%           52.5%
+Worst setup at SS (ideal)   +27 ps          +66 ps
+Worst hold at FF (ideal)    -29.6 ps        -29.6 ps
+Cells                       32,471          32,351
+=========================== =============== ===============
+
+The hold figure is the intended one: every hop input has an input minimum
+delay of -30 ps, which the hold repair after the clock tree pays with about
+40 ps of delay. The block outline grows from the plan's 184 x 765 um to
+205.2 x 840.24 um, which lengthens the clock trunk; the insertion budget is
+judged after the clock tree.
