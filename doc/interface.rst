@@ -428,10 +428,10 @@ A reply of the top leaves at least 3 cycles after its read's data word, and a
 reply of tile k at least 3 + 3k cycles after it.
 
 Replies wait while an output frame passes the tile. When H is the cycle in
-which an output header leaves, a read to tile 0, 1, 2 or 3, or to the top,
-whose data word arrives from H + 5 to H + 20 finds the replies of earlier reads
-of that tile in the same interval still waiting. A third such read is
-therefore dropped.
+which an output header leaves, a read whose data word arrives from H + 5 to
+H + 10 (to any tile or the top), or from H + 5 to H + 20 (to tiles 0 to 3 or
+the top), finds the replies of earlier reads of that tile in the same interval
+still waiting. A third such read is therefore dropped.
 
 Throughput
 ~~~~~~~~~~
@@ -451,17 +451,18 @@ block is in reset:
   one accepted
 - every register returns to its reset value, both copies of the configuration
   included, and every event and reply in flight is discarded
-- ``out_valid`` is low from the second edge after ``rst_n`` is first sampled
+- ``out_valid`` is low from the first edge after ``rst_n`` is first sampled
   low, and stays low until the first frame or reply after reset
 
 After reset both links are in the synchronizing state, so a header sampled at
 edge r + 19 starts a frame, while the rest of a frame that was cut by the reset
 is ignored.
 
-Let e be the edge that first samples ``rst_n`` low. An output frame that has
-left completely before e is unaffected. An event whose header would leave at
-e + 2 or later is discarded, and so is every reply that has not left by then.
-A frame in between may be cut short.
+Let e be the edge that first samples ``rst_n`` low. Output words up to edge e
+leave as they would without the reset, and nothing leaves from edge e + 1 on.
+An event whose header would leave at e + 1 or later is discarded, and so is
+every reply that has not left by then. A frame that has started by edge e is
+cut after the word of edge e.
 
 The block has a single clock and a single reset. There is no partial reset.
 
