@@ -14,16 +14,18 @@ COUNTER_SETTLE = 200
 REPLY_WINDOW = 200
 COUNTER_LIMIT = 0xFFFF
 
-# Output after the first low sample e of a reset: a frame or reply may still leave at e and e + 1, nothing later.
-RESET_IN_FLIGHT = 2
+# Output after the first low sample e of a reset: words up to edge e leave as usual, nothing from e + 1 on.
+RESET_IN_FLIGHT = 1
 
 # Capture of a cancelled event is certain only for slot pairs this many cycles before the cancel.
 CANCEL_CAPTURE_MARGIN = 16
 
 # A reply is known to be still waiting when its read and the next read both land in this span after an output header.
+# The span is longer for the top and the tiles next to it.
 BLOCKED_FIRST = 5
-BLOCKED_LAST = 20
-BLOCKED_TILES = 4
+BLOCKED_LAST = 10
+BLOCKED_LAST_NEAR = 20
+NEAR_TILES = 4
 
 # A read's data word is sampled into the top, its command climbs the lane one tile a cycle, and the reply comes
 # down the result chain through two flops a tile to the output flop. No reply can leave sooner than this.
@@ -489,8 +491,8 @@ class IsoModel:
     # OUTPUT FRAMES
 
     def schedule_frames(self):
-        # A frame that a reset may cut short is not expected at all. Its header and first results may leave or
-        # not, and the testbench ignores a frame that overlaps a reset.
+        # A frame that a reset cuts short is kept out of the expected words, because the case files hold whole
+        # frames only. The testbench ignores a frame that overlaps a reset.
         frames = []
         cut_frames = []
         for event in self.events:
@@ -536,10 +538,8 @@ class IsoModel:
         return cycle
 
     def blocked(self, frames, earlier, later, read):
-        if not read.top and read.tile >= BLOCKED_TILES:
-            return False
-        return any(f.header_cycle + BLOCKED_FIRST <= earlier and later <= f.header_cycle + BLOCKED_LAST
-                   for f in frames)
+        last = BLOCKED_LAST_NEAR if read.top or read.tile < NEAR_TILES else BLOCKED_LAST
+        return any(f.header_cycle + BLOCKED_FIRST <= earlier and later <= f.header_cycle + last for f in frames)
 
     def counter_value(self, read):
         increments = self.counters.get((read.epoch,) + read.counter, [])

@@ -125,19 +125,19 @@ module iso_tb;
   endfunction
 
   // RESET WINDOWS
-  // out_valid may still carry a word in flight in the first two cycles of a
-  // reset, and must be low from then until the first word after the reset
-  // could have come through the block.
+  // A reply may still leave at the edge that first samples rst_n low, and
+  // out_valid must be low from the next edge until the first word after the
+  // reset could have come through the block.
   function automatic bit reset_edge(input int at);
     foreach (reset_first[i])
-      if (at >= reset_first[i] && at <= reset_first[i] + 1)
+      if (at == reset_first[i])
         return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic int reset_quiet(input int at);
     foreach (reset_first[i])
-      if (at >= reset_first[i] + 2 && at <= reset_last[i] + RESET_HOLD + 1)
+      if (at >= reset_first[i] + 1 && at <= reset_last[i] + RESET_HOLD + 1)
         return i;
     return -1;
   endfunction
@@ -209,7 +209,7 @@ module iso_tb;
       fail($sformatf("%s never asserts rst_n", stimulus_path));
       return;
     end
-    judge_from = reset_first[0] + 2;
+    judge_from = reset_first[0] + 1;
 
     // Expected words
     frame_words = 0;
@@ -301,10 +301,6 @@ module iso_tb;
       shape_position = 0;
       return;
     end
-    if (shape_position > 0 && valid !== 1'b1 && reset_edge(cycle)) begin
-      shape_position = 0;
-      return;
-    end
 
     if (shape_position > 0) begin
       assert (valid == 1'b1 && word[63:62] == KIND_RESULT)
@@ -388,7 +384,7 @@ module iso_tb;
       cut = reset_cutting(cycle, cycle + FRAME_WORDS - 1);
       if ((next_frame >= marker.size() || cycle != header_due(next_frame)) && cut >= 0) begin
         $display("cycle %0d: header %016h of a frame cut by the reset at cycle %0d, ignored", cycle, word, reset_first[cut]);
-        cut_until = reset_first[cut] + 1;
+        cut_until = reset_first[cut];
         return;
       end
       if (next_frame < marker.size()) begin
@@ -519,10 +515,10 @@ module iso_tb;
   endtask
 
   // RESET RESPONSE
-  // Sampled at the rising edge, so the check falls on the third edge after
-  // the first low sample and sees the output of the second.
-  reset_quiet_output: assert property (@(posedge clk) disable iff (!judging) ($past(rst_n, 4) && !$past(rst_n, 3)) |-> !out_valid)
-  else fail($sformatf("out_valid high in cycle %0d, two cycles after rst_n was sampled low in cycle %0d", cycle - 1, cycle - 3));
+  // Sampled at the rising edge, so the check falls on the second edge after
+  // the first low sample and sees the output of the first.
+  reset_quiet_output: assert property (@(posedge clk) disable iff (!judging) ($past(rst_n, 3) && !$past(rst_n, 2)) |-> !out_valid)
+  else fail($sformatf("out_valid high in cycle %0d, one cycle after rst_n was sampled low in cycle %0d", cycle - 1, cycle - 2));
 
   // RUN
   initial begin

@@ -465,6 +465,11 @@ def build_replay(case):
                                   rng.randrange(4)) for _ in range(4)]
         events.append(objects)
 
+    # partial lists in every tile, from their own generator so that the earlier events keep their values
+    more = random.Random("r2_replay, partial lists")
+    for _ in range(4):
+        events.append(partial_lists_event(more))
+
     last = None
     for n, objects in enumerate(events):
         start = FIRST_HEADER + PERIOD * n
@@ -473,6 +478,18 @@ def build_replay(case):
     final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
     case.read_rounds(final, [("top", "EVENTS"), (5, "EVENTS")])
     case.expected.update(events=len(events))
+
+
+def partial_lists_event(rng):
+    # Every tile gets 0 to 12 tracks and 0 to 4 candidates of its own strip, spread over the whole frame.
+    objects = []
+    for k in range(TILES):
+        low, high = eta_range(k)
+        objects += [track(rng.randint(1, 300), rng.randint(low, high), rng.randrange(-512, 512))
+                    for _ in range(rng.randint(0, 12))]
+        objects += [candidate(rng.randint(100, 3000), rng.randint(low, high), rng.randrange(-512, 512),
+                              rng.randrange(4)) for _ in range(rng.randint(0, 4))]
+    return objects + [None] * (2 * SLOTS - len(objects))
 
 
 def list_sizes(frames):
@@ -640,8 +657,18 @@ def build_readback(case):
     case.read(0, header + 15, "top", "SCRATCH")
     case.read(1, header + 15, "top", "SCRATCH")
     case.expected["dropped"] = [(header + 13, 0), (header + 16, 1)]
+    # around the last frame: two reads of tile 6 whose replies reach its buffer while the frame's empty head
+    # passes it, then two reads of tile 5 with even values held by the frame and a third one dropped
+    header = lasts[7] + latency
+    case.read(0, header - 11, 6, "RATIO2")
+    case.read(1, header - 3, 6, "INNER_R2")
+    case.read(0, header + 4, 5, "INNER_R2")
+    case.read(1, header + 4, 5, "RATIO0")
+    case.read(0, header + 7, 5, "RATIO1")
+    case.expected["dropped"].append((header + 8, 0))
     final = lasts[-1] + latency + FRAME_WORDS + SETTLE
-    case.read_rounds(final, [(0, "READ_DROPS"), ("top", "READ_DROPS"), ("top", "BAD_PACKETS"), (1, "READ_DROPS")])
+    case.read_rounds(final, [(0, "READ_DROPS"), ("top", "READ_DROPS"), ("top", "BAD_PACKETS"), (1, "READ_DROPS"),
+                             (5, "READ_DROPS")])
     case.expected.update(events=len(starts))
 
 
@@ -651,6 +678,7 @@ def check_readback(case, outcome, lines):
     assert dropped == case.expected["dropped"], dropped
     final = outcome.final_counter
     assert final(("tile", 0, "READ_DROPS")) == 1 and final(("top", "READ_DROPS")) == 1
+    assert final(("tile", 5, "READ_DROPS")) == 1
     assert final(("top", "BAD_PACKETS")) == 1
     lines.append("dropped reads (data cycle, link): %s" % dropped)
 
@@ -839,7 +867,14 @@ def build_strips(case):
     writes, objects = radius_event(case)
     events.append(objects)
 
+    # Objects of the later events come from their own generator, so that the earlier events keep their values.
+    more = random.Random("strips, full range")
+    events.append(full_range_event(more, (-1, 1, -1, 1)))
+    events.append(full_range_event(more, (1, -1, 1, -1)))
+    events.append(("ordered", restored_event(more)))
+
     last = None
+    previous = None
     for n, objects in enumerate(events):
         start = FIRST_HEADER + PERIOD * n
         if n == 2:
@@ -847,17 +882,71 @@ def build_strips(case):
         if n == 3:
             for index, (k, name, value) in enumerate(writes):
                 case.write(index % 2, start - 18 + 3 * (index // 2), k, name, value)
+        if n == 4:
+            case.write(0, start - 18, "all", "ETA_LO", -512 & 0xFFFF)
+            case.write(1, start - 18, "all", "ETA_HI", 511)
+        if n == 6:
+            # restore the strips, sixteen writes on each link after the previous frames
+            cycle = previous + SLOTS + 4
+            for k in range(TILES):
+                case.write(0, cycle + 3 * k, k, "ETA_LO", eta_range(k)[0] & 0xFFFF)
+                case.write(1, cycle + 3 * k, k, "ETA_HI", eta_range(k)[1] & 0xFFFF)
+            start = max(start, cycle + 3 * TILES + 10)
         if isinstance(objects, tuple):
             last = case.event(start, start + 1, objects[1])
         else:
             last = case.event(start, start + 1, objects, shuffle=True)
+        previous = start
     final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
     reads = []
     for k in range(TILES):
         reads += [(k, "ETA_LO"), (k, "ETA_HI")]
-    reads += [(k, name) for k in (0, 15, 8) for name in ("TRACK_DROPS", "CAND_DROPS")]
+    reads += [(k, name) for k in (0, 15, 8, 3) for name in ("TRACK_DROPS", "CAND_DROPS")]
     case.read_rounds(final, reads)
     case.expected.update(events=len(events), writes=writes)
+
+
+def full_range_event(rng, signs):
+    # With every strip opened to the full eta range, every tile takes the same twelve tracks and four candidates.
+    # The candidates' eta signs follow their phi order, and the tracks' signs alternate along phi.
+    objects = []
+    centres = [-300, -250, 150, 200]
+    for index, (phi, sign) in enumerate(zip(centres, signs)):
+        eta = rng.randint(1, 511) if sign > 0 else -rng.randint(1, 512)
+        if index == 0:
+            eta = 511 if sign > 0 else -512
+        objects.append(candidate(rng.randint(2000, 9000), eta, phi, rng.randrange(4)))
+    phis = sorted(centre + offset + rng.randint(-5, 5) for centre in centres for offset in (-40, 10, 50))
+    for index, phi in enumerate(phis):
+        sign = signs[index % 2]
+        eta = rng.randint(1, 511) if sign > 0 else -rng.randint(1, 512)
+        if index in (3, 8):
+            eta = 511 if sign > 0 else -512
+        objects.append(track(rng.randint(1, 900), eta, phi))
+    return objects
+
+
+def restored_event(rng):
+    # Tile 3 fills its last free track place and then its last free candidate place from a slot that holds two
+    # of its objects, one on each link, so one is kept and one dropped. Every other tile gets a candidate and a
+    # track on both bounds of its strip, and two objects lie just outside the column.
+    low, high = eta_range(3)
+    objects = [track(rng.randint(5, 150), rng.randint(low, high), rng.randrange(-400, 400)) for _ in range(11)]
+    objects.append(None)
+    objects += [track(rng.randint(5, 150), rng.randint(low, high), rng.randrange(-400, 400)) for _ in range(2)]
+    objects += [candidate(rng.randint(200, 4000), rng.randint(low, high), rng.randrange(-400, 400)) for _ in range(3)]
+    objects.append(None)
+    objects += [candidate(rng.randint(200, 4000), rng.randint(low, high), rng.randrange(-400, 400)) for _ in range(2)]
+    for k in range(TILES):
+        if k == 3:
+            continue
+        low, high = eta_range(k)
+        phi = rng.randrange(-480, 480)
+        objects += [candidate(rng.randint(500, 3000), low, phi, k % 4), track(rng.randint(20, 200), low, phi + 5)]
+        objects += [candidate(rng.randint(500, 3000), high, phi + 20, (k + 1) % 4),
+                    track(rng.randint(20, 200), high, phi + 26)]
+    objects += [candidate(4000, -392, 5), candidate(4000, 392, 5)]
+    return objects
 
 
 def radius_event(case):
@@ -914,17 +1003,34 @@ def cone_variant(result, config, saturate=True, inner_included=False, outer_incl
 def check_strips(case, outcome, lines):
     assert len(outcome.frames) == case.expected["events"]
     final = outcome.final_counter
-    for k in (0, 15, 8):
+    for k in (0, 15, 8, 3):
         assert final(("tile", k, "TRACK_DROPS")) == 1 and final(("tile", k, "CAND_DROPS")) == 1
     captured = set()
-    for f in outcome.frames:
+    strips = outcome.frames[:4] + outcome.frames[6:]
+    for f in strips:
         for k in range(TILES):
             captured.update(t.eta for t in f.event.captured_tracks[k])
             captured.update(c.eta for c in f.event.captured_candidates[k])
     assert not captured & {-392, 392, -512, 511} and {-391, 391} <= captured
 
-    # each rule of the cone decides some sums of the last event
-    frame = outcome.frames[-1]
+    # every tile takes the same objects over the full range, and each candidate place sees both signs
+    wide = outcome.frames[4:6]
+    for f in wide:
+        tracks = f.event.captured_tracks
+        candidates = f.event.captured_candidates
+        assert all(len(tracks[k]) == 12 and tracks[k] == tracks[0] for k in range(TILES))
+        assert all(len(candidates[k]) == 4 and candidates[k] == candidates[0] for k in range(TILES))
+        assert {t.eta for t in tracks[0]} >= {-512, 511}
+    for k in range(TILES):
+        for slot in range(4):
+            assert {f.event.tiles[k].results[slot].candidate.eta < 0 for f in wide} == {True, False}
+        assert {t.eta < 0 for t in wide[0].event.tiles[k].track_list} == {True, False}
+    restored = outcome.frames[6].event.config
+    assert all((restored[k]["ETA_LO"], restored[k]["ETA_HI"]) == eta_range(k) for k in range(TILES))
+    assert sum(len(outcome.frames[6].event.captured_candidates[k]) for k in range(TILES)) == 4 + 2 * (TILES - 1)
+
+    # each rule of the cone decides some sums of the radius event
+    frame = outcome.frames[3]
     changed = Counter()
     for tile in frame.event.tiles:
         config = frame.event.config[tile.tile]
@@ -943,8 +1049,8 @@ def check_strips(case, outcome, lines):
     strip4 = [obj for k in range(TILES) for obj in frame.event.captured_tracks[k] + frame.event.captured_candidates[k]
               if STRIP_BOUNDS[4] <= obj.eta < STRIP_BOUNDS[5]]
     assert strip4 == []
-    lines.append("capture drops per end tile: 1 track, 1 candidate (tiles 0, 8, 15)")
-    lines.append("last event: %d window tracks beyond 63 in eta; sums that change if %s"
+    lines.append("capture drops: 1 track, 1 candidate in tiles 0, 8 and 15, and in tile 3 from slot pairs")
+    lines.append("radius event: %d window tracks beyond 63 in eta; sums that change if %s"
                  % (far, ", ".join("%s: %d" % item for item in sorted(changed.items()))))
     lines.append("eta range captured: %d to %d" % (min(captured), max(captured)))
 

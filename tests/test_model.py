@@ -183,14 +183,14 @@ def test_frame_left_before_the_reset_is_kept():
 
 
 def test_frame_under_the_reset_is_expected_nowhere():
-    for offset in (64, 30, 0, -1):
+    for offset in (64, 30, 0):
         last, header, outcome = run_with_reset(offset, length=3)
         assert outcome.frames == []
         assert [f.last_word for f in outcome.cut_frames] == [last]
 
 
-def test_event_two_edges_after_the_reset_is_discarded():
-    for offset in (-2, -80):
+def test_event_from_the_edge_after_the_reset_is_discarded():
+    for offset in (-1, -2, -80):
         last, header, outcome = run_with_reset(offset)
         assert outcome.frames == [] and outcome.cut_frames == []
         assert [e.discarded for e in outcome.events] == [True]
@@ -215,3 +215,33 @@ def test_reply_from_the_far_end_of_the_column_is_still_on_its_way():
     assert outcome.replies == [] and outcome.reads[0].vanished
     with pytest.raises(Ambiguous):
         run_with_reset(-2, [(0, -40, 5, "ETA_LO")])
+
+
+# REPLIES HELD BY AN OUTPUT FRAME
+
+def run_reads_after_header(reads):
+    # offsets count from the output header of the only event to each read's data word
+    stimulus = Stimulus()
+    last = stimulus.event(30, 30, [candidate(400, 10, 0)])
+    header = last + 60 + 4 * DEPTH
+    for link, data_offset, tile, name in reads:
+        if tile == "top":
+            stimulus.read_top(link, header + data_offset - 1, TOP_ADDRESS[name])
+        else:
+            stimulus.read(link, header + data_offset - 1, tile, TILE_ADDRESS[name])
+    return IsoModel(DEPTH).run(stimulus.cycles(header + 400))
+
+
+def test_third_read_inside_the_frame_is_dropped_in_every_tile():
+    for tile in (0, 5, 15):
+        outcome = run_reads_after_header([(0, 5, tile, "RATIO0"), (1, 5, tile, "INNER_R2"), (0, 10, tile, "RATIO1")])
+        assert [r.dropped for r in outcome.reads] == [False, False, True]
+        assert len(outcome.replies) == 2
+
+
+def test_hold_ends_at_h_plus_10_beyond_tile_3():
+    # a third read at H + 11 may or may not find the queue full in tile 5, and is dropped in tile 2 up to H + 20
+    with pytest.raises(Ambiguous):
+        run_reads_after_header([(0, 5, 5, "RATIO0"), (1, 5, 5, "INNER_R2"), (0, 11, 5, "RATIO1")])
+    outcome = run_reads_after_header([(0, 5, 2, "RATIO0"), (1, 5, 2, "INNER_R2"), (0, 20, 2, "RATIO1")])
+    assert [r.dropped for r in outcome.reads] == [False, False, True]
