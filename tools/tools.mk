@@ -63,3 +63,58 @@ define write_def
 echo 'read_db $(1); write_def $(2)' > $(2).tcl
 $(PLACE_AND_ROUTE) -exit -no_splash $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
+
+# CHECKS
+# Equivalence and simulation for the project's own checks, with at most
+# three threads each.
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+CHECK_THREADS ?= 3
+EQUIV_BUDGET_S ?= 600
+
+# The netlist of a saved stage, whole and as a copy without PORTS.
+# $(call write_netlist,ODB,NETLIST,COPY,PORTS)
+define write_netlist
+mkdir -p $(dir $(2)) $(dir $(3))
+ODB=$(1) NETLIST=$(2) COPY=$(3) DROP_PORTS="$(4)" \
+  $(PLACE_AND_ROUTE) -exit -no_splash -threads 1 scripts/write_netlist.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+endef
+
+# Reference from the RTL without PORTS, hints from synthesis, and the job
+# from equiv_job.yaml. An x of the RTL (a default arm, an undriven bit) is
+# a don't-care only when the reference's findings name one. The checker
+# refuses paths through links and inputs in its own folder, so it runs in
+# the real folder with its inputs in in/. Only exit 0 is a pass.
+# $(call equivalence,TOP,RTL_FILES,WORK_DIR,PORTS,STAGES)
+define equivalence
+rm -rf $(3)/in/ref.v $(3)/in/ref.v.boxes $(3)/in/ref.findings $(3)/in/stages $(3)/job.yaml $(3)/report.json
+mkdir -p $(3)/in
+$(SYNTHESIZER) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(4)) \
+  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(2) > $(3)/ref.log 2>&1 \
+  || { tail -20 $(3)/ref.log; exit 1; }
+! grep '^stop ' $(3)/in/ref.findings
+cp -r $(5) $(3)/in/stages
+libs=$$(printf "'%s', " $(SLOW_LIBS)); golden_x=free; \
+  grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/ref.findings && golden_x=dont_care; \
+  sed -e "s|@TOP@|$(1)|g" -e "s|@LIBS@|[$${libs%, }]|" -e "s|@GOLDEN_X@|$$golden_x|" \
+    -e "s|@THREADS@|$(CHECK_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/equiv_job.yaml > $(3)/job.yaml
+cd $$(realpath $(3)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -h 'Verdict' run.log || tail -5 run.log; exit $$status; }
+endef
+
+# Four-state simulation from X, with the kit's cells and no timing. The
+# bench prints its own verdict and stops with an error on a miss.
+# $(call simulate,TOP,FILES,LOG,PLUSARGS)
+define simulate
+mkdir -p $(dir $(3))
+$(SIMULATOR) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
+  $(2) $(4) > $(3) 2>&1; status=$$?; grep -vE '^[^ ]+:[0-9]+: (warning|note)' $(3) | tail -n 40; exit $$status
+endef
+
+# A Tcl script of OpenROAD commands in the router's timer. Only the
+# script's own lines are printed, and the log keeps the rest. It is one
+# shell command, so that a caller can run every corner before failing.
+# $(call timer,SCRIPT,LOG,VARIABLES)
+timer = mkdir -p $(dir $(2)) && ( $(3) $(PLACE_AND_ROUTE) -exit -no_splash -threads $(CHECK_THREADS) $(1) \
+  > $(2) 2>&1; status=$$?; grep -vE '^(read |wrote |generated-by|\[INFO|\[WARNING)' $(2); exit $$status )
