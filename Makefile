@@ -29,7 +29,7 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.def
 TILE_LEF := $(TILE_RESULTS)/iso_tile.lef
 TOP_PLACED := $(TOP_RESULTS)/3_place.def
 
-.PHONY: all test synth synth-tile synth-top tile-place tile-abstract top-place check-floorplan early picture cases-check clean-flow
+.PHONY: all test synth synth-tile synth-top tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-views top-place check-floorplan early picture cases-check clean-flow
 
 all: tile-place top-place
 
@@ -46,14 +46,57 @@ $(TOP_NETLIST): $(TOP_RTL) constraints/iso_top.sdc tools/synth.tcl tools/tools.m
 	$(call synthesize,iso_top,$(@D),$(TOP_RTL),constraints/iso_top.sdc,iso_tile,)
 
 # TILE LAYOUT
-# Floorplan, pins, scan flops, power grid, global and detailed placement.
+# Floorplan, pins, scan flops, power grid, global placement, scan chains and
+# detailed placement. Each later stage starts from the database that the
+# one before it saved.
+TILE_CONFIG := flow/iso_tile/config.mk
+TILE_PLACE_SCRIPTS := $(TILE_CONFIG) flow/iso_tile/pins.tcl flow/iso_tile/pdn.tcl \
+  flow/iso_tile/unit_regions.tcl flow/dont_use.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+  flow/report_place.tcl
+tile_stage = $(call layout,$(TILE_CONFIG),$(TILE_FLOW),iso_tile,$(TILE_NETLIST),constraints/iso_tile.sdc,$(1))
+
 tile-place: $(TILE_PLACED)
 
-$(TILE_PLACED): $(TILE_NETLIST) constraints/iso_tile.sdc $(wildcard flow/iso_tile/* flow/*.tcl)
+$(TILE_PLACED): $(TILE_NETLIST) constraints/iso_tile.sdc $(TILE_PLACE_SCRIPTS)
 	rm -rf $(TILE_FLOW)/results $(TILE_FLOW)/logs $(TILE_FLOW)/reports $(TILE_FLOW)/objects
-	$(call layout,flow/iso_tile/config.mk,$(TILE_FLOW),iso_tile,$(TILE_NETLIST),constraints/iso_tile.sdc,place)
+	$(call tile_stage,place)
 	$(call write_def,$(TILE_RESULTS)/2_floorplan.odb,$(TILE_RESULTS)/2_floorplan.def)
 	$(call write_def,$(TILE_RESULTS)/3_place.odb,$@)
+
+# Clock tree, root delay, port budgets against the tree, setup and hold
+# repair.
+TILE_CTS := $(TILE_RESULTS)/4_cts.odb
+tile-cts: $(TILE_CTS)
+
+$(TILE_CTS): $(TILE_PLACED) flow/iso_tile/pre_cts.tcl flow/iso_tile/clock_gates.tcl flow/iso_tile/post_cts.tcl \
+  flow/iso_tile/report_clock.tcl
+	$(call tile_stage,do-cts)
+
+# Global route with repair on its parasitics.
+TILE_GRT := $(TILE_RESULTS)/5_1_grt.odb
+tile-grt: $(TILE_GRT)
+
+$(TILE_GRT): $(TILE_CTS) $(wildcard flow/iso_tile/grt*.tcl)
+	$(call tile_stage,do-grt)
+
+# Detailed route on M1 to M5, and filler cells in every row.
+TILE_ROUTED := $(TILE_RESULTS)/5_route.odb
+tile-route: $(TILE_ROUTED)
+
+$(TILE_ROUTED): $(TILE_GRT) $(wildcard flow/iso_tile/route*.tcl)
+	$(call tile_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final report with extracted parasitics, the DEF that sign-off reads, the
+# netlist and the merged GDS.
+TILE_FINAL := $(TILE_RESULTS)/6_final.def
+TILE_GDS := $(TILE_RESULTS)/6_final.gds
+tile-final: $(TILE_GDS)
+
+$(TILE_FINAL): $(TILE_ROUTED) $(wildcard flow/iso_tile/final*.tcl) flow/scan_trace.tcl
+	$(call tile_stage,do-finish)
+
+$(TILE_GDS): $(TILE_FINAL)
+	$(call tile_stage,do-gds)
 
 # Abstract of the placed tile, which the top places as a macro until the
 # routed tile exists. Each corner's timing view is written in a session of
@@ -66,16 +109,69 @@ $(TILE_LEF): $(TILE_PLACED)
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_views.odb
 	grep -v '^set_driving_cell' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_views.sdc
 	$(foreach corner,slow typical fast,\
-	  $(call layout,flow/iso_tile/config.mk,$(TILE_FLOW),iso_tile,$(TILE_NETLIST),constraints/iso_tile.sdc,do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=$(corner))$(newline))
+	  $(call tile_stage,do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=$(corner))$(newline))
+
+# Hand-off views of the routed tile, the same way, with its extracted
+# parasitics: the abstract LEF and Liberty at SS, TT and FF.
+TILE_VIEWS := $(TILE_FLOW)/views
+tile-views: $(TILE_VIEWS)/iso_tile.lef
+
+$(TILE_VIEWS)/iso_tile.lef: $(TILE_GDS)
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_views.odb
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_views.sdc
+	$(foreach corner,slow typical fast,\
+	  $(call tile_stage,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner))$(newline)\
+	  cp $(TILE_RESULTS)/iso_tile_$(corner).lib $(TILE_VIEWS)/$(newline))
+	cp $(TILE_RESULTS)/iso_tile.lef $@
 
 # TOP LAYOUT
+# Floorplan with the sixteen tiles, pins, scan flops, power grid, global
+# placement, scan chains and scan_en buffers, detailed placement. Each
+# later stage starts from the database that the one before it saved.
+.PHONY: top-cts top-route top-final
+TOP_CONFIG := flow/iso_top/config.mk
+TOP_PLACE_SCRIPTS := $(TOP_CONFIG) flow/iso_top/tiles.tcl flow/iso_top/clock_pin.tcl \
+  flow/iso_top/strip_taps.tcl flow/iso_top/pdn.tcl flow/iso_top/strip_region.tcl flow/iso_top/scan.tcl \
+  flow/dont_use.tcl flow/scan_swap.tcl flow/report_place.tcl
+top_stage = $(call layout,$(TOP_CONFIG),$(TOP_FLOW),iso_top,$(TOP_NETLIST),constraints/iso_top.sdc,$(1))
+
 top-place: $(TOP_PLACED)
 
-$(TOP_PLACED): $(TOP_NETLIST) $(TILE_LEF) constraints/iso_top.sdc $(wildcard flow/iso_top/* flow/*.tcl)
+$(TOP_PLACED): $(TOP_NETLIST) $(TILE_LEF) constraints/iso_top.sdc $(TOP_PLACE_SCRIPTS)
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
-	$(call layout,flow/iso_top/config.mk,$(TOP_FLOW),iso_top,$(TOP_NETLIST),constraints/iso_top.sdc,place)
+	$(call top_stage,place)
 	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$@)
+
+# Column clock tree, the tree of the top's registers behind it, port
+# budgets against the tree, setup and hold repair.
+TOP_CTS := $(TOP_RESULTS)/4_cts.odb
+top-cts: $(TOP_CTS)
+
+$(TOP_CTS): $(TOP_PLACED) flow/iso_top/column_clock.tcl flow/iso_top/post_clock_tree.tcl flow/iso_top/clock_report.tcl
+	$(call top_stage,do-cts)
+
+# Global route with repair on its parasitics, detailed route on M1 to M7,
+# filler cells.
+TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_ROUTED)
+
+$(TOP_ROUTED): $(TOP_CTS)
+	$(call top_stage,do-route)
+
+# Final report with extracted parasitics, the DEF that sign-off reads, and
+# the GDS with the tile's GDS merged in.
+TOP_FINAL := $(TOP_RESULTS)/6_final.def
+TOP_GDS := $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_GDS)
+
+$(TOP_FINAL): $(TOP_ROUTED) flow/iso_top/final_report.tcl flow/iso_top/final_clock.tcl
+	$(call top_stage,do-finish)
+
+$(TOP_GDS): $(TOP_FINAL) $(TILE_RESULTS)/6_final.gds
+	$(call top_stage,do-gds)
 
 # CHECKS
 CELL_LEFS := $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -87,6 +183,105 @@ check-floorplan: $(TILE_PLACED) $(TOP_PLACED)
 early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/iso_tile.toml --early $(TILE_PLACED) --out build/signoff/iso_tile.early -j $(THREADS)
 	signoff run signoff/iso_top.toml --early $(TOP_PLACED) --out build/signoff/iso_top.early -j $(THREADS)
+
+.PHONY: equiv-tile xcheck xcheck-rtl xcheck-netlist
+CHECKS_DIR := build/checks
+
+# EQUIVALENCE
+# The placed tile, the last netlist of continuous integration, against the
+# tile's RTL in the functional mode. The scan outputs are tied low in the
+# RTL and driven by the chains in the layout, so both sides leave them out.
+EQUIV_TILE := $(CHECKS_DIR)/equiv_tile
+TILE_SCAN_OUTPUTS := scan_up_out scan_dn_out
+
+equiv-tile: $(TILE_PLACED)
+	$(call write_netlist,$(TILE_RESULTS)/3_place.odb,$(EQUIV_TILE)/iso_tile.v,$(EQUIV_TILE)/in/net.v,$(TILE_SCAN_OUTPUTS))
+	$(call equivalence,iso_tile,$(TILE_RTL),$(EQUIV_TILE),$(TILE_SCAN_OUTPUTS),$(SYNTH_DIR)/iso_tile/stages)
+
+# UNKNOWNS AFTER RESET
+# The testbench's reset sequence and traffic from a case file, on the RTL
+# and on the synthesized top with the tiles' RTL inside (or, with
+# XCHECK_NETLIST and XCHECK_TILE, on the routed levels). The kit's cell
+# models are written under build/ for every threshold voltage.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+XCHECK_CASE ?= r5_reset_short
+XCHECK_NETLIST ?= $(TOP_NETLIST)
+XCHECK_TILE ?= $(TILE_RTL)
+
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $@ $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
+	  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(CELL_MODELS)
+	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(TOP_RTL) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/rtl.log,+case=$(XCHECK_CASE))
+
+xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
+	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(XCHECK_NETLIST) $(XCHECK_TILE) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/netlist.log,+case=$(XCHECK_CASE))
+
+# ROUTED LAYOUT CHECKS
+# Targets of the specification that the sign-off command does not measure,
+# on the routed layouts: the final DEFs, the routed tile's views, and the
+# netlists and parasitics that a whole sign-off run leaves for each level.
+.PHONY: pin-match vt-mix clock-report flat-timing scan-sim
+CHECK_TILE_DEF ?= $(TILE_FINAL)
+CHECK_TOP_DEF ?= $(TOP_FINAL)
+CHECK_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
+CHECK_TILE_LIB_SS ?= $(TILE_VIEWS)/iso_tile_slow.lib
+CHECK_TILE_LIB_FF ?= $(TILE_VIEWS)/iso_tile_fast.lib
+CHECK_TILE_NETLIST ?= build/signoff/iso_tile/layout/final.v
+CHECK_TOP_NETLIST ?= build/signoff/iso_top/layout/final.v
+CHECK_TILE_SPEF ?= build/signoff/iso_tile/parasitics/$(1).spef
+CHECK_TOP_SPEF ?= build/signoff/iso_top/parasitics/$(1).spef
+TILE_SCAN_RECORD ?= $(TILE_RESULTS)/scan_chains.txt
+
+TIMING_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+corner_libs = $(foreach vt,LVT SLVT RVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+flat_inputs = LEFS="$(TIMING_LEFS)" LIBS="$(call corner_libs,$(1))" CORNER=$(1) TOP=iso_top TILE=iso_tile \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+  TOP_SPEF=$(call CHECK_TOP_SPEF,$(1)) TILE_SPEF=$(call CHECK_TILE_SPEF,$(1))
+
+pin-match:
+	$(PYTHON) scripts/pin_match.py $(CHECK_TILE_LEF) $(CHECK_TOP_DEF)
+
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CELL_LEFS) $(CHECK_TILE_LEF)
+
+# Each corner runs in a session of its own, and both run before the verdict.
+clock-report:
+	status=0; \
+	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/SS.log,$(call flat_inputs,SS) WORK_DIR=$(CHECKS_DIR)/clock/SS) || status=1; \
+	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF) || status=1; \
+	exit $$status
+
+# At each corner the top on the tile's Liberty model first, then the whole
+# block flat, which compares.
+flat_timing = $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_model.log,$(call flat_inputs,$(1)) \
+    VIEW=model TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB_$(1)) SDC=constraints/iso_top.sdc SDC_MODE=func \
+    SLACKS=$(CHECKS_DIR)/flat/$(1)_model.tsv) \
+  && $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_flat.log,$(call flat_inputs,$(1)) \
+    VIEW=flat SDC=constraints/iso_top.sdc SDC_MODE=func SLACKS=$(CHECKS_DIR)/flat/$(1)_model.tsv \
+    WORK_DIR=$(CHECKS_DIR)/flat/$(1))
+
+flat-timing:
+	status=0; \
+	$(call flat_timing,SS) || status=1; \
+	$(call flat_timing,FF) || status=1; \
+	exit $$status
+
+# The chains are traced through the block's netlist, and the tile's against
+# the stitching record where it exists.
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-sim: $(CELL_MODELS)
+	mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_chains.py --top iso_top --tile iso_tile $(if $(wildcard $(TILE_SCAN_RECORD)),--record $(TILE_SCAN_RECORD)) \
+	  --plusargs $(SCAN_DIR)/chains.f $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+	$(call simulate,iso_scan_tb,$(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) tests/iso_scan_tb.sv,$(SCAN_DIR)/sim.log,-f $(SCAN_DIR)/chains.f)
 
 clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*
@@ -102,7 +297,8 @@ picture: $(TILE_PLACED)
 # TESTS
 # The model's own tests, the committed cases against a fresh generation,
 # the sign-off command's source checks, the tile and top placed, the early
-# constraint checks and the floorplan checks.
+# constraint checks, the floorplan checks and the placed tile's equivalence
+# with its RTL.
 SIGNOFF_CI := build/signoff
 
 cases-check:
@@ -114,4 +310,4 @@ test: cases-check
 	signoff run signoff/iso_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/iso_top.ci -j $(THREADS)
 	signoff run signoff/iso_tile.toml --only lock,design --out $(SIGNOFF_CI)/iso_tile.ci -j $(THREADS)
 	$(MAKE) --no-print-directory tile-place top-place
-	$(MAKE) --no-print-directory early check-floorplan
+	$(MAKE) --no-print-directory early check-floorplan equiv-tile

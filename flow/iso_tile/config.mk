@@ -55,7 +55,14 @@ export PIN_SLOT_TRACKS = 12
 export PIN_EDGE_MARGIN = 3.0
 
 # SCAN
+# Flops are swapped for scan flops after the floorplan, and stitched into
+# sixteen chains by location once global placement has placed them. Bands
+# of 8 rows gave the least chain wire (7,900 um against 10,300 at 2 rows
+# and at 16).
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_BAND_HEIGHT = 2.16
 
 # POWER GRID
 # M1 and M2 follow the rails, M5 straps carry the supply pins. The straps'
@@ -88,3 +95,38 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
+
+# CLOCK TREE
+# Every flop's insertion must lie within 150 to 190 ps at the slow corner,
+# from the west clk pin. Built by the tree builder in LVT, the tree took
+# 300 ps: behind each RVT clock gate of the RTL hung a tree across the
+# whole width of its unit. With the gates split into groups of at most 16
+# flops and made LVT, it took 230 ps, and a trunk of our own no less,
+# since the builder keeps trunks short where M5 is both the top layer and
+# the supply layer. The tree and the gates are therefore SLVT, about 200
+# cells in all; the aim is the middle of the window, and delay cells at
+# the root make up what the tree alone lacks.
+export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
+export CLOCK_GATE_SINKS = 16
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -max_slew 60 -repair_clock_nets
+export CLOCK_INSERTION_MIN = 150
+export CLOCK_INSERTION_MAX = 190
+export CLOCK_INSERTION_AIM = 170
+export CLOCK_ROOT_DELAY_CELL = BUFx4_ASAP7_75t_SL
+export CLOCK_ROOT_DELAY_MAX = 12
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again after it, and timing is repaired then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export TILE_HOOKS = $(HOOKS)
+export TILE_SDC = $(PROJECT_DIR)/constraints/iso_tile.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+# Filler cells of every threshold fill the rows, since each must match the
+# implant of its neighbours. The final report reads the extracted
+# parasitics at each corner, measures the clock and traces the chains.
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final_report.tcl

@@ -13,14 +13,14 @@ export SDC_MODE = flow
 
 # LIBRARIES
 # The tile's abstract and timing views come from the tile's flow.
-TILE_VIEWS ?= $(PROJECT_DIR)/build/flow_tile/results/asap7/iso_tile/base
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/iso_tile.lef
-export ADDITIONAL_LIBS = $(TILE_VIEWS)/iso_tile_slow.lib
+TILE_VIEW_DIR ?= $(PROJECT_DIR)/build/flow_tile/results/asap7/iso_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEW_DIR)/iso_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEW_DIR)/iso_tile_slow.lib
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/iso_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/iso_tile_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/iso_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/iso_tile_fast.lib
 
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* \
   DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
@@ -28,25 +28,27 @@ export DONT_USE_CELLS
 
 # FLOORPLAN
 # The column: sixteen tiles of 197.424 x 49.14 um, tile 0 at the south,
-# with plain channels of 2.16 um (eight rows) between them, so a tile starts
-# every 51.30 um. Below tile 0 lies the logic band, 20.52 um of rows from
-# the core's edge; west of the column the clock strip. Every offset is a
-# multiple of 0.54 um in y and of 0.432 um in x, so the tiles' rails, sites
-# and M5 tracks line up with the top's.
+# with plain channels of 2.70 um (ten rows) between them, so a tile starts
+# every 51.84 um. Below tile 0 lies the logic band; west of the column the
+# clock strip. Each tile's origin is a multiple of 0.432 um in x (sites and
+# M5 tracks) and of 2.16 um in y, whole row pairs and whole M4 tracks, so
+# that the tiles' rails and pins lie on the top's rails and tracks. A pitch
+# of 51.30 um left the west pins of twelve tiles between M4 tracks, where
+# the router found no access to them.
 #   width  0.54 + 6.372 + 197.424 + 0.864 = 205.20 um
-#   height 21.06 + 15 x 51.30 + 49.14 + 0.54 = 840.24 um
+#   height 21.60 + 15 x 51.84 + 49.14 + 0.54 = 848.88 um
 export TILE_X = 6.912
-export TILE_Y = 21.06
-export TILE_PITCH = 51.30
-export DIE_AREA = 0 0 205.2 840.24
-export CORE_AREA = 0.54 0.54 204.66 839.7
+export TILE_Y = 21.60
+export TILE_PITCH = 51.84
+export DIE_AREA = 0 0 205.2 848.88
+export CORE_AREA = 0.54 0.54 204.66 848.34
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/tiles.tcl
 
 # Rows within half a channel of a tile are cut, so that the channels
 # hold no cells and the strip keeps 5.832 um of rows beside the tiles.
 export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 1.35
 export POST_TAPCELL_TCL = $(HOOKS)/strip_taps.tcl
 
 # PINS
@@ -63,12 +65,37 @@ export CLOCK_PIN_X = 2.988
 export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # SCAN
-# The top's own registers join the chains ahead of the tiles'.
+# The top's own registers join the chains ahead of the tiles', stitched
+# once global placement has placed them; scan_en reaches the tiles through
+# buffers in the clock strip.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan.tcl
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# The column tree is built by hand with a repeater every 110 um or less;
+# clock_tree_synthesis builds only the tree of the top's registers, below
+# net clock_top. That tree is delayed by the tile's internal clock delay,
+# as the tile's Liberty gives it, so the top's registers sit at the mean
+# arrival of the tiles' flops.
+export PRE_CTS_TCL = $(HOOKS)/column_clock.tcl
+export COLUMN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export COLUMN_CLOCK_REPEAT = 220
+export TOP_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_ARGS = -clk_nets clock_top -sink_clustering_enable -repair_clock_nets
+# The port budgets follow the tree, so timing is repaired only once the
+# constraints are read again after it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_clock_tree.tcl
+export TOP_SDC = $(PROJECT_DIR)/constraints/iso_top.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Clock nets that reach no register or tile pin (the trunk, the branches
+# and the upper levels of the top's tree) stay on M6 and M7.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
@@ -80,3 +107,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
+
+# FINAL REPORT AND GDS
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(HOOKS)/final_clock.tcl
+export ADDITIONAL_GDS = $(TILE_VIEW_DIR)/6_final.gds

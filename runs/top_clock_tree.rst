@@ -1,0 +1,83 @@
+Column clock tree of the top
+============================
+
+The column tree is built by a hook before the tool's own tree: a root
+buffer at the foot of the clock strip, a trunk to the column's midpoint
+and four branching levels down to one buffer for each pair of tiles. All
+buffers are LVT BUFx12f, the wires on M6 and M7 carry a non-default rule,
+and clock_tree_synthesis builds only the tree of the top's 1,349 registers,
+which hangs on tile 0's leaf. The figures below are rise arrivals at the
+slow corner (late) from the final report's extraction, unless a row says
+otherwise.
+
+Tile views
+----------
+
+The first tree was timed against the abstract of the placed tile. Its clk
+pin carries the whole unbuffered clock net of the tile, 1.17 pF, so each
+pair buffer drove 2.3 pF and the tile pins came out at 1,575 to 1,590 ps
+(placement estimate). Those figures say nothing about the tree, so the tree
+was developed on an abstract that we wrote from the tile's database after
+its clock tree (9.2 pF pin, internal tree 282 to 327 ps at SS), and the
+final runs use the routed tile's views (4.0 fF pin, internal tree 163 to
+198 ps at SS at the measured pin slew of 25 ps).
+
+Repeater spacing and the columns of the strip
+---------------------------------------------
+
+With a repeater every 110 um or less, each path from the port crossed nine
+buffers and the tile pins arrived at 339 to 343 ps. At 220 um the trunk
+keeps one repeater and the branches none, seven buffers a path, and the
+pins came 42 ps earlier. The spread grew from 4 to 14 ps, because the
+router pushed 51 um of the lower first-level branch down to M5 at minimum
+width where the branches of three levels shared one column of the strip.
+Giving each level a column of its own (x = 1.296 um for the trunk, then
+one BUFx12f width further east for each level) kept every branch on M7.
+
+================================  ============  ============  ============
+Run (interim tile views)          110 um        220 um        220 um,
+                                                              own columns
+================================  ============  ============  ============
+Buffers from port to a tile pin   9             7             7
+Trunk end (midpoint buffer in)    140 ps        100 ps        94 ps
+Tile pins, latest                 343 ps        300 ps        289 ps
+Tile pin spread, SS / FF          4.1 / 2.5 ps  13.6 / 12.9   1.1 / 0.9 ps
+================================  ============  ============  ============
+
+The double-width rule
+---------------------
+
+M6 and M7 accept only widths of 0.032, 0.16, 0.288 um and wider (the
+technology LEF's width table), so a rule of 0.064 um was written as taper
+at minimum width. The rule now asks for 0.16 um with the kit's wide-wire
+spacing of 0.072 um; 3 to 4 um of each routed tree is taper, at the pins.
+The wider wire took the tile pins from 343 to 317 ps in the placement
+estimate.
+
+Final figures
+-------------
+
+With the routed tile's views (run top_final):
+
+=====================================  ==========  =========
+Item                                   Planned     Measured
+=====================================  ==========  =========
+Port to root buffer output             20          33
+Trunk, about 430 um                    150         58
+Midpoint buffer and branches, 388 um   130         177
+Tile pins, latest                      300         268
+Tile pin spread (SS, FF)               15          0.9, 0.8
+Tile tree (its Liberty, SS)            150 to 190  163 to 198
+Insertion to the latest tile flop      450 to 490  466
+Top registers, mean (tile flops 433)   470         436
+Top registers, skew                                8
+=====================================  ==========  =========
+
+The insertion leaves 129 ps against the limit of 595 ps. It counts the
+tile's longest clock tree path without the 5% late derate, which adds
+10 ps. The top's registers need no delay buffers behind the tap: the tap,
+the chain's root in the band and the tool's two-level tree put them 3 ps
+after the mean of the tiles' flops.
+
+Unchecked: the spread and insertion come from the flow's own extraction;
+the sign-off run gives its own figures.
