@@ -42,9 +42,9 @@ PACKAGE_SOURCE = Path(__file__).resolve().parent.parent / "rtl" / "iso_pkg.sv"
 def default_window_depth(source=PACKAGE_SOURCE):
     """The window depth of the RTL, from the shared package."""
     text = Path(source).read_text()
-    match = re.search(r"localparam\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)", text)
+    match = re.search(r"localparam\s+int\s+TILE_WINDOW_DEPTH\s*=\s*(\d+)", text)
     if not match:
-        raise ValueError(f"no WINDOW_DEPTH in {source}")
+        raise ValueError(f"no TILE_WINDOW_DEPTH in {source}")
     return int(match.group(1))
 
 

@@ -2,7 +2,7 @@
 module iso_decide
   import iso_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = iso_pkg::WINDOW_DEPTH
+  parameter int WINDOW_DEPTH = iso_pkg::TILE_WINDOW_DEPTH
 ) (
   input  logic                                                  clk,
   input  logic                                                  rst,

@@ -117,10 +117,20 @@ module iso_event_ctrl
       slot <= 8'd1;
   end
 
+  // Checks start after the first reset, so that a random start state is not
+  // taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk)
+    if (rst_link)
+      checks_armed <= 1'b1;
+
   // Only the event control sees both links, so it checks that a link never
   // starts a frame while the aligned event is still running.
   always_ff @(posedge clk) begin
-    if (!rst_link) begin
+    if (checks_armed && !rst_link) begin
       if (state == RUN)
         assert (frame_start == 2'b00);
       if (last_slot && !cancel)

@@ -53,9 +53,26 @@ module iso_exchange
 
   assign merge_start = phase[NORTH_FIRST-1];
 
+  // Checks start once the tile has been in reset for 16 cycles in a row, so
+  // that neither a random start state nor the random reset bits that the
+  // lane carries in its first cycles are taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic [4:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_run <= '0;
+    else if (reset_run != 5'd16)
+      reset_run <= reset_run + 5'd1;
+    if (reset_run == 5'd16)
+      checks_armed <= 1'b1;
+  end
+
   // Events close at least 142 cycles apart, and the sorted list is a prefix.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(close && |phase));
       if (phase[SEND_FIRST]) begin
         assert ((own_valid & (own_valid + 1'b1)) == '0);

@@ -2,7 +2,7 @@
 module iso_merge
   import iso_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = iso_pkg::WINDOW_DEPTH
+  parameter int WINDOW_DEPTH = iso_pkg::TILE_WINDOW_DEPTH
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
@@ -223,11 +223,28 @@ module iso_merge
     stream_track <= replay_start ? head_track : picked;
   end
 
+  // Checks start once the tile has been in reset for 16 cycles in a row, so
+  // that neither a random start state nor the random reset bits that the
+  // lane carries in its first cycles are taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic [4:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_run <= '0;
+    else if (reset_run != 5'd16)
+      reset_run <= reset_run + 5'd1;
+    if (reset_run == 5'd16)
+      checks_armed <= 1'b1;
+  end
+
   // CHECKS
   // A north entry reaches the buffer one cycle after its input register, and
   // the list is replayed exactly as it was first merged.
   always_ff @(posedge clk) begin
-    if (!rst && running) begin
+    if (checks_armed && !rst && running) begin
       if (caught_up) begin
         assert (north_pointer == '0 || entry_number(north_pointer) == int'(position));
       end else begin

@@ -2,7 +2,7 @@
 module iso_out_fmt
   import iso_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = iso_pkg::WINDOW_DEPTH
+  parameter int WINDOW_DEPTH = iso_pkg::TILE_WINDOW_DEPTH
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -143,9 +143,19 @@ module iso_out_fmt
     end
   end
 
+  // Checks start after the first reset, so that a random start state is not
+  // taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   // OUTPUT FRAME CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (header_now)
         assert (!chain_valid_q);
       if (frame_active)

@@ -69,8 +69,18 @@ module iso_packet_decoder
     end
   end
 
+  // Checks start after the first reset, so that a random start state is not
+  // taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk)
+    if (rst_link)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (!rst_link)
+    if (checks_armed && !rst_link)
       assert (!(held_valid && |command_valid));
   end
 

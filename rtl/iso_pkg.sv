@@ -36,7 +36,7 @@ package iso_pkg;
   localparam logic [1:0] WORD_REPLY = 2'd2;
 
   // SCHEDULE
-  localparam int WINDOW_DEPTH = 12;                              // stages of the window chain: 12, 16 or 20
+  localparam int TILE_WINDOW_DEPTH = 12;                             // stages of the window chain: 12, 16 or 20
   localparam int TILES = 16;
   localparam int LOOKAHEAD = 8;
   localparam int RESET_HOLD = 18;

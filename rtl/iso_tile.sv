@@ -2,7 +2,7 @@
 module iso_tile
   import iso_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = iso_pkg::WINDOW_DEPTH
+  parameter int WINDOW_DEPTH = iso_pkg::TILE_WINDOW_DEPTH
 ) (
   // WEST EDGE
   input  logic                     clk,

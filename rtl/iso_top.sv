@@ -242,7 +242,7 @@ module iso_top
 
   // OUTPUT FORMATTER
   iso_out_fmt #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH (TILE_WINDOW_DEPTH)
   ) u_out_fmt (
     .clk         (clk),
     .rst         (rst),

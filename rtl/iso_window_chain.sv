@@ -2,7 +2,7 @@
 module iso_window_chain
   import iso_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = iso_pkg::WINDOW_DEPTH
+  parameter int WINDOW_DEPTH = iso_pkg::TILE_WINDOW_DEPTH
 ) (
   input  logic                                       clk,
   input  logic                                       rst,
@@ -186,9 +186,26 @@ module iso_window_chain
   assign exit_slot = entry_slot[WINDOW_DEPTH];
   assign exit_sum = entry_sum[WINDOW_DEPTH];
 
+  // Checks start once the tile has been in reset for 16 cycles in a row, so
+  // that neither a random start state nor the random reset bits that the
+  // lane carries in its first cycles are taken for a fault.
+  // verilator lint_off PROCASSINIT
+  logic [4:0] reset_run = '0;
+  logic checks_armed = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_run <= '0;
+    else if (reset_run != 5'd16)
+      reset_run <= reset_run + 5'd1;
+    if (reset_run == 5'd16)
+      checks_armed <= 1'b1;
+  end
+
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ((request & (request - 4'd1)) == '0);
       if (stream_valid) begin
         assert (stream_position < 7'(MAX_LIST + SPAN));
