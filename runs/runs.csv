@@ -4,8 +4,18 @@ synth_top,top,synthesis,,,,,,595,3708 cells with tiles as black boxes
 place_178x55,tile,detailed placement,27,0,-29.6,,,4930,first floorplan 177.984 x 54.54 um (3.3 to 1); ideal clocks
 place_197x49,tile,detailed placement,66,0,-29.6,,,4926,floorplan 197.424 x 49.14 um (4.0 to 1); 52.5% utilization; 32351 cells; SLVT 4.6%; ideal clocks
 place_top,top,detailed placement,315,0,-0.7,,,,sixteen placed-tile abstracts; 11385 top cells before the clock tree
+tile_place_scan,tile,detailed placement,56,0,-29.8,,,4929,sixteen scan chains stitched by location after global placement (7900 um of chain wire); ideal clocks
+tile_cts_lvt,tile,clock tree,5,0,10.0,,,5416,tree builder in LVT behind the RTL's RVT clock gates: insertion 301 to 331 ps at SS (mean 315)
+tile_cts_slvt,tile,clock tree,31,0,10.0,,,5244,clock gates split to 16 flops and the tree in SLVT: insertion 182 to 203 ps at SS (mean 192) before routing; 2722 hold buffers
+tile_grt,tile,global route,20,0,10.0,685,,5310,685 gcell edges over the derated capacity (737 tracks) all horizontal; M4 at 76%
+tile_grt_density65,tile,global route,,,,2425,,5263,unit bands at density 0.65: 2425 edges over (2670 tracks); rejected
+tile_final,tile,final,31,0,8.6,,0,5310,extracted; insertion 173 to 196 ps at SS (mean 185.5; 800 flops over 190); 34828 cells; SLVT 3.1%; 56.6%; GDS and views
 top_tree_placed_abstract,top,clock tree,,,,,,,tile pins at 1575 to 1590 ps (estimate): the placed tile's clk pin carries 1.17 pF
 top_pitch_5130,top,global route,,,,,,,DRT-0073: west pins of 12 tiles between M4 tracks; tile pitch 51.84 um
 top_repair_tile_nets,top,global route,-978,-1702,,0,,,repair put 3508 buffers on nets between tiles; those nets now left out of repair
 top_route_interim,top,detailed route,252,0,9.1,0,0,,tile views from the tile's clock tree; tile pins 274 ps; M8/M9 strap spacing fixed
-top_final,top,final,276,0,9.4,0,0,800,routed tile's views; tile pins 267 to 268 ps (spread 0.9); insertion 466 ps; 4927 top cells; SLVT 1.7%; GDS merged
+top_final_scan_head,top,final,276,0,9.4,0,0,800,routed tile views; top flops ahead of the tiles in the chains; tile pins 267 to 268 ps (spread 0.9); insertion 466 ps
+tile_hold_delay_cells,tile,final,25,0,6.0,,0,5220,hold repair with delay cells: 1700 hold cells for 2722 and one point less utilization but hold 6.0 ps; rejected
+tile_signoff_1,tile,signoff,40,0,8.3,,0,5281,func SS setup 40 ps and FF hold 8.3 ps; 25 checks pass; gatesim fails on the top formatter's assertions from a random start; record missing
+top_final,top,final,238,0,9.2,0,0,796,top flops behind the tiles in the chains (equiv passes); tile pins 268 ps (spread 0.9); insertion 466 ps; 4888 top cells; SLVT 0.1%; GDS merged
+tile_signoff_2,tile,signoff,40,0,8.3,,0,5281,recorded (runs/signoff.csv); SIGNOFF OPEN with gatesim pending; clock latency 189 ps and skew 22 ps; IR 0.49%; 56.6%

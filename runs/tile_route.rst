@@ -51,3 +51,11 @@ after the tree and 469 at global route. Most serve the 6,666 scan hops
 (1,121 scan inputs were padded directly) and the hop inputs, whose
 constraints ask for about 40 ps of hold delay. The placed tile's 52.5%
 thus ends at 57%, against 54% planned before the tree.
+
+We also tried hold repair with the kit's LVT delay cells (HB1xp67 to
+HB4xp67), which the platform bars with every cell under unit drive. They
+cut the hold cells after the tree from 2,722 to 1,700 and the final cell
+area to 5,220 um2 (55.6%), but extracted hold at FF fell from +8.6 to
++6.0 ps and setup from +31.5 to +24.8 ps. Flat timing at the top reads
+hold inside a tile some picoseconds worse than the tile alone, so we kept
+the buffers and their margin.

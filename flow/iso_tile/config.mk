@@ -103,7 +103,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 # whole width of its unit. With the gates split into groups of at most 16
 # flops and made LVT, it took 230 ps, and a trunk of our own no less,
 # since the builder keeps trunks short where M5 is both the top layer and
-# the supply layer. The tree and the gates are therefore SLVT, about 200
+# the supply layer. The tree and the gates are therefore SLVT, about 380
 # cells in all; the aim is the middle of the window, and delay cells at
 # the root make up what the tree alone lacks.
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl

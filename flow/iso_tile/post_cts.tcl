@@ -35,13 +35,7 @@ source $::env(TILE_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-# The platform bars every cell under unit drive, the delay cells among
-# them. Hold repair may use the LVT delay cells, which give more delay than
-# a buffer of the same area.
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
-unset_dont_use $delay_cells
 repair_timing_helper
-set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,64 @@
+Tile sign-off
+=============
+
+We ran the whole sign-off on the routed tile twice on 8 threads, the
+second time with ``--record`` after rebuilding the layout from the clock
+tree on, which gave the same database figure for figure. Both runs took
+45 to 50 minutes, most of it in building the gate-level simulation of the
+top's testbench around sixteen tile netlists.
+
+.. code-block:: text
+
+   SIGNOFF OPEN iso_tile (not signed off): 25 passed; open: gatesim; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
+
+Timing, DRC, LVS, the grid, IR drop, equivalence with the synthesized
+netlist and with the RTL, the testbench, coverage and mutants all pass.
+
+=====  ==========  ==========  ==========  ==========
+Mode   Setup, SS   Hold, SS    Hold, TT    Hold, FF
+=====  ==========  ==========  ==========  ==========
+func   +40.0 ps    +28.2 ps    +16.6 ps    +8.3 ps
+shift  +4551.6 ps  +28.2 ps    +16.6 ps    +8.3 ps
+=====  ==========  ==========  ==========  ==========
+
+No endpoint fails, so the negative slack total is zero at every corner.
+The worst setup path runs between window stages 4 and 5
+(``entry_out_slot[0]`` to ``held_eta_distance[2]``). Other figures of
+the recorded run:
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+clock latency at SS (mean)  189.0 ps
+clock skew                  22.4 ps
+clock slew at TT            48.2 ps
+port register skew          9.0 ps
+placed cells                34,828
+cell area, utilization      5,280.8 um2, 56.6%
+IR drop                     0.49% (3.4 mV)
+power at TT                 7.02 mW
+router markers, DRC         0, 0
+==========================  ====================
+
+The one open check is the gate-level simulation. Every test stops at the
+first clock edge when the simulation starts from random register values
+(seed 2), and passes from all zeros and all ones, with the synthesized
+netlist and the final netlist alike:
+
+.. code-block:: text
+
+   [1000] %Error: iso_out_fmt.sv:152: Assertion failed in iso_tb.dut.u_out_fmt: 'assert' failed.
+
+The assertion belongs to the top's output formatter, which runs as RTL
+here. It is armed whenever its ``rst`` input is low, and that input comes
+from the reset-hold register, which holds a random value before the first
+reset. The fault is in the RTL's checks, not in the tile's layout, and the
+pending list carries it.
+
+Two targets that the command does not judge are missed, and the pending
+list carries them too: the tile's own clock window (see the clock tree
+record) and the 54% utilization (see the routing record). The scan chains
+were traced in the final netlist (16 chains, 416 or 417 flops each); the
+shift simulation through them belongs to the block checks and was not run
+here.
