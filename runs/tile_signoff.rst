@@ -62,3 +62,24 @@ record) and the 54% utilization (see the routing record). The scan chains
 were traced in the final netlist (16 chains, 416 or 417 flops each); the
 shift simulation through them belongs to the block checks and was not run
 here.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+The RTL's own assertions now start only after a real reset (commit
+ffee18d), and the layout is unchanged. The whole run on 6 threads
+(``signoff run signoff/iso_tile.toml -j 6 --out build/signoff/iso_tile2``)
+took 48 minutes and passed every check that applies:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2792 s
+   PASS  power        3 of 3 items passed, 2862 s
+   PASS  ir           2 of 2 items passed, 2902 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=5280.8 power_mw=7.0238 setup_slack_ns=0.039967 hold_slack_ns=0.008292
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The mutant check at this level drew its own 30 and 20 mutants and passed
+both bars. The two targets that the command does not judge, the tile clock
+window and utilization, stay open in ``signoff/pending`` as before.

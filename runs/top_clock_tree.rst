@@ -57,27 +57,29 @@ estimate.
 Final figures
 -------------
 
-With the routed tile's views (run top_final):
+With the routed tile's views (run top_final), from the final report's
+extraction and from the sign-off command's own extraction of the same
+layout. The sign-off extraction gives the wide clock wires the resistance of
+minimum-width wire (2,591 ohm for a 205 um branch on M7), so its figures are
+the slower ones; the flow's extraction takes the rule's width.
 
-=====================================  ==========  =========
-Item                                   Planned     Measured
-=====================================  ==========  =========
-Port to root buffer output             20          33
-Trunk, about 430 um                    150         58
-Midpoint buffer and branches, 388 um   130         177
-Tile pins, latest                      300         268
-Tile pin spread (SS, FF)               15          0.9, 0.8
-Tile tree (its Liberty, SS)            150 to 190  163 to 198
-Insertion to the latest tile flop      450 to 490  466
-Top registers, mean (tile flops 433)   470         436
-Top registers, skew                                8
-=====================================  ==========  =========
+=====================================  ==========  ==========  ==========
+Item (SS, late, ps)                    Planned     Flow        Sign-off
+=====================================  ==========  ==========  ==========
+Port to root buffer output             20          33          28
+Trunk to the midpoint buffer, 430 um   150         58          89
+Midpoint buffer and branches, 388 um   130         177         181
+Tile pins, latest                      300         268         297
+Tile pin spread, SS / FF               15          0.9 / 0.8   0.8 / 0.8
+Tile tree (its Liberty, SS)            150 to 190  163 to 198  163 to 198
+Insertion to the latest tile flop      450 to 490  466         495
+Top registers, mean                    470         436         462
+Tile flops, mean                       470         433         458
+Top registers, skew                                8           8
+=====================================  ==========  ==========  ==========
 
-The insertion leaves 129 ps against the limit of 595 ps. It counts the
-tile's longest clock tree path without the 5% late derate, which adds
+The insertion leaves 100 ps or more against the limit of 595 ps. It counts
+the tile's longest clock tree path without the 5% late derate, which adds
 10 ps. The top's registers need no delay buffers behind the tap: the tap,
 the chain's root in the band and the tool's two-level tree put them 3 ps
 after the mean of the tiles' flops.
-
-Unchecked: the spread and insertion come from the flow's own extraction;
-the sign-off run gives its own figures.

@@ -49,6 +49,16 @@ wires wider than 1.0 um over a parallel run of 1.8 um, so the straps are
 now 1.0 um apart. The clock rule's width is treated in the clock tree's
 record.
 
+Nets named after their drivers
+------------------------------
+
+A partial sign-off run (timing only) failed parasitics: 24 of 9,048 loaded
+nets had no or partial parasitics, the column tree's, the chain to the top's
+registers and the scan_en buffers'. Each of these nets carried the name of
+the buffer that drives it, and the sign-off extraction left such nets
+unannotated. The hooks now name each net after its buffer with the suffix
+_net, and the same partial run passed all eight timing checks.
+
 Result
 ------
 
