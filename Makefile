@@ -16,6 +16,23 @@ RTL_UNITS := $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 TOP_RTL := $(RTL_PACKAGES) $(RTL_UNITS)
 TILE_RTL := $(RTL_PACKAGES) $(filter-out $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TOP_ONLY_RTL))),$(RTL_UNITS))
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates,
+# since a new checkout gives every file a new date. Each stamp holds the
+# checksums of its files and is rewritten only when one of them changes.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+
+define content_stamp
+$(call stamp,$(1)): FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 SYNTH_DIR := build/synth
 TILE_NETLIST := $(SYNTH_DIR)/iso_tile/iso_tile.v
 TOP_NETLIST := $(SYNTH_DIR)/iso_top/iso_top.v
@@ -38,11 +55,13 @@ synth: synth-tile synth-top
 synth-tile: $(TILE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) constraints/iso_tile.sdc tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,tile_synth,$(TILE_RTL) constraints/iso_tile.sdc tools/synth.tcl tools/tools.mk))
+$(TILE_NETLIST): $(call stamp,tile_synth)
 	$(call synthesize,iso_tile,$(@D),$(TILE_RTL),constraints/iso_tile.sdc,,)
 
 # The top sees each tile as a black box with the tile's ports.
-$(TOP_NETLIST): $(TOP_RTL) constraints/iso_top.sdc tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,top_synth,$(TOP_RTL) constraints/iso_top.sdc tools/synth.tcl tools/tools.mk))
+$(TOP_NETLIST): $(call stamp,top_synth)
 	$(call synthesize,iso_top,$(@D),$(TOP_RTL),constraints/iso_top.sdc,iso_tile,)
 
 # TILE LAYOUT
@@ -57,7 +76,8 @@ tile_stage = $(call layout,$(TILE_CONFIG),$(TILE_FLOW),iso_tile,$(TILE_NETLIST),
 
 tile-place: $(TILE_PLACED)
 
-$(TILE_PLACED): $(TILE_NETLIST) constraints/iso_tile.sdc $(TILE_PLACE_SCRIPTS)
+$(eval $(call content_stamp,tile_place,constraints/iso_tile.sdc $(TILE_PLACE_SCRIPTS)))
+$(TILE_PLACED): $(TILE_NETLIST) $(call stamp,tile_place)
 	rm -rf $(TILE_FLOW)/results $(TILE_FLOW)/logs $(TILE_FLOW)/reports $(TILE_FLOW)/objects
 	$(call tile_stage,place)
 	$(call write_def,$(TILE_RESULTS)/2_floorplan.odb,$(TILE_RESULTS)/2_floorplan.def)
@@ -68,8 +88,9 @@ $(TILE_PLACED): $(TILE_NETLIST) constraints/iso_tile.sdc $(TILE_PLACE_SCRIPTS)
 TILE_CTS := $(TILE_RESULTS)/4_cts.odb
 tile-cts: $(TILE_CTS)
 
-$(TILE_CTS): $(TILE_PLACED) flow/iso_tile/pre_cts.tcl flow/iso_tile/clock_gates.tcl flow/iso_tile/post_cts.tcl \
-  flow/iso_tile/report_clock.tcl
+$(eval $(call content_stamp,tile_cts,flow/iso_tile/pre_cts.tcl flow/iso_tile/clock_gates.tcl flow/iso_tile/post_cts.tcl \
+  flow/iso_tile/report_clock.tcl))
+$(TILE_CTS): $(TILE_PLACED) $(call stamp,tile_cts)
 	$(call tile_stage,do-cts)
 
 # Global route with repair on its parasitics.
@@ -92,7 +113,8 @@ TILE_FINAL := $(TILE_RESULTS)/6_final.def
 TILE_GDS := $(TILE_RESULTS)/6_final.gds
 tile-final: $(TILE_GDS)
 
-$(TILE_FINAL): $(TILE_ROUTED) $(wildcard flow/iso_tile/final*.tcl) flow/scan_trace.tcl
+$(eval $(call content_stamp,tile_final,$(wildcard flow/iso_tile/final*.tcl) flow/scan_trace.tcl))
+$(TILE_FINAL): $(TILE_ROUTED) $(call stamp,tile_final)
 	$(call tile_stage,do-finish)
 
 $(TILE_GDS): $(TILE_FINAL)
@@ -139,7 +161,8 @@ top_stage = $(call layout,$(TOP_CONFIG),$(TOP_FLOW),iso_top,$(TOP_NETLIST),const
 
 top-place: $(TOP_PLACED)
 
-$(TOP_PLACED): $(TOP_NETLIST) $(TILE_LEF) constraints/iso_top.sdc $(TOP_PLACE_SCRIPTS)
+$(eval $(call content_stamp,top_place,constraints/iso_top.sdc $(TOP_PLACE_SCRIPTS)))
+$(TOP_PLACED): $(TOP_NETLIST) $(TILE_LEF) $(call stamp,top_place)
 	rm -rf $(TOP_FLOW)/results $(TOP_FLOW)/logs $(TOP_FLOW)/reports $(TOP_FLOW)/objects
 	$(call top_stage,place)
 	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
@@ -150,7 +173,8 @@ $(TOP_PLACED): $(TOP_NETLIST) $(TILE_LEF) constraints/iso_top.sdc $(TOP_PLACE_SC
 TOP_CTS := $(TOP_RESULTS)/4_cts.odb
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACED) flow/iso_top/column_clock.tcl flow/iso_top/post_clock_tree.tcl flow/iso_top/clock_report.tcl
+$(eval $(call content_stamp,top_cts,flow/iso_top/column_clock.tcl flow/iso_top/post_clock_tree.tcl flow/iso_top/clock_report.tcl))
+$(TOP_CTS): $(TOP_PLACED) $(call stamp,top_cts)
 	$(call top_stage,do-cts)
 
 # Global route with repair on its parasitics, detailed route on M1 to M7,
@@ -167,7 +191,8 @@ TOP_FINAL := $(TOP_RESULTS)/6_final.def
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
 top-final: $(TOP_GDS)
 
-$(TOP_FINAL): $(TOP_ROUTED) flow/iso_top/final_report.tcl flow/iso_top/final_clock.tcl
+$(eval $(call content_stamp,top_final,flow/iso_top/final_report.tcl flow/iso_top/final_clock.tcl))
+$(TOP_FINAL): $(TOP_ROUTED) $(call stamp,top_final)
 	$(call top_stage,do-finish)
 
 $(TOP_GDS): $(TOP_FINAL) $(TILE_RESULTS)/6_final.gds
@@ -311,3 +336,46 @@ test: cases-check
 	signoff run signoff/iso_tile.toml --only lock,design --out $(SIGNOFF_CI)/iso_tile.ci -j $(THREADS)
 	$(MAKE) --no-print-directory tile-place top-place
 	$(MAKE) --no-print-directory early check-floorplan equiv-tile
+
+# SIGN-OFF
+# Every level rebuilt to GDS and its views, the sign-off command on the tile
+# and then on the top, and the project's own checks. Each step runs even when
+# one before it failed, and the target fails if any did.
+.PHONY: signoff handoff top-abstract
+SIGNOFF_DIR := build/signoff
+
+signoff: tile-final tile-views top-final
+	status=0; \
+	signoff run signoff/iso_tile.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
+	signoff run signoff/iso_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
+	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints of
+# the tile, and GDS, LEF, netlist, parasitics and constraints of the block.
+# The netlists and parasitics are those that the sign-off runs extracted.
+HANDOFF_DIR := build/handoff
+TOP_LEF := $(TOP_RESULTS)/iso_top.lef
+
+top-abstract: $(TOP_LEF)
+
+$(TOP_LEF): $(TOP_GDS)
+	$(call top_stage,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
+
+handoff: tile-views top-abstract
+	mkdir -p $(HANDOFF_DIR)/iso_tile $(HANDOFF_DIR)/iso_top
+	cp $(TILE_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
+	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_slow.lib $(TILE_VIEWS)/iso_tile_typical.lib \
+	  $(TILE_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
+	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF_DIR)/iso_tile/iso_tile.sdc
+	cp $(SIGNOFF_DIR)/iso_tile/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
+	cp $(SIGNOFF_DIR)/iso_tile/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
+	cp $(TOP_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
+	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF_DIR)/iso_top/iso_top.sdc
+	cp $(SIGNOFF_DIR)/iso_top/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
+	cp $(SIGNOFF_DIR)/iso_top/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
+	ls -l $(HANDOFF_DIR)/*
