@@ -470,8 +470,9 @@ Scan
 ----
 
 With ``scan_en`` high every flop of the block is in one of eight scan chains,
-from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs through the top's own
-flops, up the column through every tile and back down. Chains shift on the
-rising edge at up to 100 MHz. The chain lengths are given by the layout flow.
+from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs up the column through
+every tile, back down, and then through the top's own flops. Chains shift on
+the rising edge at up to 100 MHz. The chains hold 13,496 to 13,513 flops, and
+whether each inverts is given by the layout flow.
 In functional mode ``scan_en`` must be low, and ``scan_out`` is then
 undefined.

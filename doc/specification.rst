@@ -608,12 +608,18 @@ running north from ``scan_up_in[i]`` to ``scan_up_out[i]`` and eight running
 south from ``scan_dn_in[i]`` to ``scan_dn_out[i]``. They are stitched by
 location after the first global placement.
 
-The top puts its own registers at the head of each chain and closes each pair
-at tile 15, so block chain i runs from ``scan_in[i]`` through the top's
-registers, up through tiles 0 to 15, down through tiles 15 to 0 and out at
-``scan_out[i]``. The eight block chains hold about 12,000 flops each
-(planned), about 375 in each tile chain. One load therefore takes 12,000
-cycles, 120 us at 100 MHz.
+The top closes each pair of tile chains at tile 15 and puts its own registers
+at the tail of each chain, so block chain i runs from ``scan_in[i]`` up
+through tiles 0 to 15, down through tiles 15 to 0, and then through 168 or
+169 of the top's registers to ``scan_out[i]``. The plan put the top's
+registers at the head. They moved to the tail because the equivalence check
+compares every tile input with the synthesized netlist at ``scan_en`` = 0,
+where ``scan_in[i]`` drives tile 0's ``scan_up_in[i]`` directly (run record
+"Scan at the top"). Each tile chain holds 416 or 417 flops, and the eight
+block chains hold 13,496 to 13,513 flops (routed block, ``make scan-sim``).
+One load therefore takes 13,513 cycles, 135 us at 100 MHz. SDFH flops have
+only an inverted output, so a chain inverts or not by its length, and the
+shift simulation takes each chain's parity from the layout.
 
 ``scan_en`` reaches every tile from the block port through a buffer tree in the
 clock strip.

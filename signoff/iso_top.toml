@@ -27,3 +27,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
+
+# Bits 53:48 and 39:36 of a link word belong to no field of any word format
+# (Tocantins-ISO interface, Object word and Packet header), so no register
+# reads them.
+[[allow]]
+what = "unread_input"
+names = ["link0_data[36]", "link0_data[37]", "link0_data[38]", "link0_data[39]",
+         "link0_data[48]", "link0_data[49]", "link0_data[50]", "link0_data[51]", "link0_data[52]", "link0_data[53]",
+         "link1_data[36]", "link1_data[37]", "link1_data[38]", "link1_data[39]",
+         "link1_data[48]", "link1_data[49]", "link1_data[50]", "link1_data[51]", "link1_data[52]", "link1_data[53]"]
+reason = "bits 53:48 and 39:36 of every link word are ignored by the interface's word formats"

@@ -1,11 +1,7 @@
-# Column clock tree, built by hand in the clock strip before the tool's own
-# tree. A root buffer at the foot of the strip drives a trunk to the
-# column's midpoint; from there each branch point splits its tiles in two
-# halves and drives a wire to the middle of each, down to one buffer for
-# every pair of tiles, whose net reaches both clock pins. Every pin thus
-# sees the same wire length and the same buffers. The top's own registers
-# hang on tile 0's leaf behind a chain of buffers that ends in the band,
-# where clock_tree_synthesis builds their tree on net clock_top alone.
+# Column clock tree in the clock strip, built before the tool's own tree:
+# a trunk to the column's midpoint, then four levels of branches that halve
+# the tiles down to one buffer for each pair, so that every tile pin sees
+# the same wire length and the same buffers.
 
 namespace eval column_clock {
     variable block [ord::get_db_block]
@@ -53,7 +49,9 @@ set column_clock::x_step 0.972
 # double, and the spacing that the kit asks of wide wires.
 create_ndr -name column_clock -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 
-# A buffer at x, y (um) on input_net, driving a new net of its own name.
+# A buffer at x, y (um) on input_net, driving a new net named after it.
+# A net that shares its driver's name is left unannotated by the sign-off
+# extraction, so the names differ.
 proc column_clock::add_buffer {name master input_net x y {in_strip 1}} {
     variable block
     variable dbu
@@ -67,7 +65,7 @@ proc column_clock::add_buffer {name master input_net x y {in_strip 1}} {
         $strip addInst $inst
     }
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend cells $name
@@ -125,7 +123,7 @@ column_clock::add_branch $tiles $root_net $root_y 1
 
 # TOP REGISTERS
 # A tap on tile 0's leaf, beside tile 0's pin, starts the chain to the
-# band's middle. Its last buffer drives net clock_top, the only net that
+# band's middle. Its last buffer drives net clock_top_net, the only net that
 # clock_tree_synthesis gets; the chain is lengthened after the tree until
 # the registers sit a tile's internal delay behind the tile pins.
 set leaf_net [[lindex $tiles 0 1] getNet]
@@ -150,16 +148,16 @@ foreach iterm [$port_net getITerms] {
 }
 
 # RULES AND PROTECTION
-# The trunk, branches and leaves keep double width and spacing and stay
-# as built; only the chain ahead of clock_top is still to be sized.
+# The trunk, branches and leaves keep the wide rule and stay as built;
+# only the chain ahead of clock_top is still to be sized.
 set tree_size 0
 foreach name $column_clock::cells {
     if {$name in {clock_top_tap clock_top}} continue
-    assign_ndr -ndr column_clock -net $name
-    set_dont_touch [get_nets $name]
+    assign_ndr -ndr column_clock -net ${name}_net
+    set_dont_touch [get_nets ${name}_net]
     set_dont_touch [get_cells $name]
     incr tree_size
 }
 global_connect
-utl::info FLW 964 [format "Column clock tree: %d buffers, trunk at x %.3f um, %d top registers on clock_top." \
+utl::info FLW 964 [format "Column clock tree: %d buffers, trunk at x %.3f um, %d top registers on clock_top_net." \
     $tree_size $column_clock::x0 $registers]

@@ -65,7 +65,7 @@ export CLOCK_PIN_X = 2.988
 export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # SCAN
-# The top's own registers join the chains ahead of the tiles', stitched
+# The top's own registers join the chains behind the tiles', stitched
 # once global placement has placed them; scan_en reaches the tiles through
 # buffers in the clock strip.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -73,16 +73,16 @@ export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan.tcl
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
-# The column tree is built by hand with a repeater every 110 um or less;
+# The column tree is built by hand with a repeater every 220 um or less;
 # clock_tree_synthesis builds only the tree of the top's registers, below
-# net clock_top. That tree is delayed by the tile's internal clock delay,
+# net clock_top_net. That tree is delayed by the tile's internal clock delay,
 # as the tile's Liberty gives it, so the top's registers sit at the mean
 # arrival of the tiles' flops.
 export PRE_CTS_TCL = $(HOOKS)/column_clock.tcl
 export COLUMN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export COLUMN_CLOCK_REPEAT = 220
 export TOP_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_ARGS = -clk_nets clock_top -sink_clustering_enable -repair_clock_nets
+export CTS_ARGS = -clk_nets clock_top_net -sink_clustering_enable -repair_clock_nets
 # The port budgets follow the tree, so timing is repaired only once the
 # constraints are read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -99,8 +99,8 @@ export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# The strip holds only the clock tree, scan_en buffers and the tile_id ties;
-# the rest of the top's logic goes to the band.
+# The strip holds only the clock tree, the scan_en buffers and the tie
+# cells of the tile pins; the rest of the top's logic goes to the band.
 export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/strip_region.tcl
 # Port buffers are LVT BUFx4, the driver that the constraints assume.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L

@@ -17,10 +17,10 @@ lassign [[$block findInst clock_top] getLocation] root_x root_y
 set delays {}
 while {$mean < $target && [llength $delays] < 16} {
     set x [expr {double($root_x) / $dbu - [llength $delays] - 1.0}]
-    insert_buffer -net clock_top_tap -buffer_cell $::env(TOP_CLOCK_BUFFER) \
+    insert_buffer -net clock_top_tap_net -buffer_cell $::env(TOP_CLOCK_BUFFER) \
         -location [list $x [expr {double($root_y) / $dbu}]] \
-        -buffer_name clock_top_delay -net_name clock_top_delay
-    foreach iterm [[$block findNet clock_top_tap] getITerms] {
+        -buffer_name clock_top_delay -net_name clock_top_delay_net
+    foreach iterm [[$block findNet clock_top_tap_net] getITerms] {
         if {[$iterm isInputSignal]} { set delay [$iterm getInst] }
     }
     estimate_parasitics -placement
@@ -30,7 +30,7 @@ while {$mean < $target && [llength $delays] < 16} {
         foreach iterm [$output getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm disconnect
-                $iterm connect [$block findNet clock_top_tap]
+                $iterm connect [$block findNet clock_top_tap_net]
             }
         }
         odb::dbInst_destroy $delay

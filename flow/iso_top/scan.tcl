@@ -1,6 +1,6 @@
 # Scan at the top, once global placement has placed the flops: the
 # scan_en buffers in the clock strip, and the top's flops stitched into the
-# eight block chains ahead of the tiles.
+# eight block chains behind the tiles.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,7 +42,7 @@ foreach point $points {
     $buffer setPlacementStatus PLACED
     $strip addInst $buffer
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach pin $pins {
         $pin disconnect
@@ -51,31 +51,25 @@ foreach point $points {
 }
 foreach point $points {
     set_dont_touch [get_cells [lindex $point 0]]
-    set_dont_touch [get_nets [lindex $point 0]]
+    set_dont_touch [get_nets [lindex $point 0]_net]
 }
 global_connect
 
 # CHAINS
-# Block chain i runs from scan_in[i] through a share of the top's flops to
-# tile 0's scan_up_in[i], and from tile 0's scan_dn_out[i] through one more
-# top flop, the one nearest scan_out[i], whose output also feeds that
-# port's buffer. The shares are cut by x in the order of the scan_in ports,
-# and each is walked from its port to the nearest next flop.
+# Block chain i runs from scan_in[i] up and down the column of tiles, then
+# from tile 0's scan_dn_out[i] through a share of the top's flops to the
+# buffer of scan_out[i]. The top's flops follow the tiles rather than lead
+# them, so that tile 0's scan inputs stay on the ports' nets as in the RTL,
+# which the equivalence check compares; scan_out is the one output that the
+# chains rewire. The shares are cut by x in the order of the scan_out
+# ports, and each is walked from tile 0's pin to the nearest next flop.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops $inst
+        lappend flops [list $inst [lindex [$inst getLocation] 0]]
     }
 }
-
-proc location {inst} {
-    $inst getLocation
-}
-
-proc port_location {name} {
-    lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
-    list $x $y
-}
+set flops [lmap entry [lsort -integer -index 1 $flops] { lindex $entry 0 }]
 
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
@@ -92,47 +86,34 @@ proc output_net {flop} {
 }
 
 set chains 8
-set tails {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set port [port_location "scan_out\[$chain\]"]
-    set best {}
-    foreach flop $flops {
-        if {$flop in $tails} continue
-        set gap [distance $port [location $flop]]
-        if {$best eq "" || $gap < $best} {
-            set best $gap
-            set tail $flop
-        }
-    }
-    lappend tails $tail
-}
-set heads {}
-foreach flop $flops {
-    if {$flop ni $tails} {
-        lappend heads [list $flop [lindex [location $flop] 0]]
-    }
-}
-set heads [lmap entry [lsort -integer -index 1 $heads] { lindex $entry 0 }]
 set order {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    lappend order [list $chain [lindex [port_location "scan_in\[$chain\]"] 0]]
+    lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found x y
+    lappend order [list $chain $x]
 }
 set order [lmap entry [lsort -integer -index 1 $order] { lindex $entry 0 }]
 
 foreach chain $order {
     set slice [lsearch $order $chain]
-    set first [expr {[llength $heads] * $slice / $chains}]
-    set last [expr {[llength $heads] * ($slice + 1) / $chains - 1}]
-    set share [lrange $heads $first $last]
+    set first [expr {[llength $flops] * $slice / $chains}]
+    set last [expr {[llength $flops] * ($slice + 1) / $chains - 1}]
+    set share [lrange $flops $first $last]
 
-    set up_pin [$tile0 findITerm "scan_up_in\[$chain\]"]
-    set net [$up_pin getNet]
-    $up_pin disconnect
-    set here [port_location "scan_in\[$chain\]"]
+    set down_pin [$tile0 findITerm "scan_dn_out\[$chain\]"]
+    set net [$down_pin getNet]
+    set port_buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend port_buffers $iterm
+            $iterm disconnect
+        }
+    }
+    lassign [$down_pin getAvgXY] found x y
+    set here [list $x $y]
     while {[llength $share]} {
         set best {}
         foreach flop $share {
-            set gap [distance $here [location $flop]]
+            set gap [distance $here [$flop getLocation]]
             if {$best eq "" || $gap < $best} {
                 set best $gap
                 set next $flop
@@ -140,20 +121,11 @@ foreach chain $order {
         }
         [$next findITerm SI] connect $net
         set net [output_net $next]
-        set here [location $next]
+        set here [$next getLocation]
         set share [lsearch -all -inline -not -exact $share $next]
     }
-    $up_pin connect $net
-
-    set tail [lindex $tails $chain]
-    set down_net [[$tile0 findITerm "scan_dn_out\[$chain\]"] getNet]
-    set tail_net [output_net $tail]
-    foreach iterm [$down_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $tail_net
-        }
+    foreach iterm $port_buffers {
+        $iterm connect $net
     }
-    [$tail findITerm SI] connect $down_net
 }
-utl::info FLW 981 "Stitched [llength $flops] top flops into $chains chains ahead of the tiles."
+utl::info FLW 981 "Stitched [llength $flops] top flops into $chains chains behind the tiles."
