@@ -322,6 +322,15 @@ The top holds about 12,000 cells (planned): the two link receivers with their
 the status registers. At the same 0.165 um2 a cell that is about 1,990 um2.
 The block is then about 428,000 cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit 6c96d4f on. Both levels have been through every
+stage of the flow and the sign-off command with it, the tile to SIGNOFF PASS,
+and the last change (the RTL's own assertions armed only after a real reset)
+came from a failing gate-level run. From here on an RTL change needs a reason
+from a report, a review or a failing test, and its commit names it.
+
 Floorplan
 ---------
 
