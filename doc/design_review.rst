@@ -9,8 +9,8 @@ fixes below are those that the interface note and the specification carry.
 
 Each row names the run that covers it. The testbench runs are selected by
 name (``+test=NAME``), and all twelve pass on the RTL (bench check of
-``make test``). The timing and clock runs belong to sign-off and are not
-built yet.
+``make test``). The timing rows are covered by the sign-off runs of both
+levels and by the project's clock report, whose results the run records give.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +97,9 @@ built yet.
      - medium
      - The tile tree is built to 170 ps with at most 30 ps of skew (flops at
        155 to 185 ps), and the window is checked on every flop.
-     - the clock report on the routed tile at SS, with the block's insertion
-       and skew report (later work, since no routed tile exists yet)
+     - ``make clock-report`` on the routed block at SS and FF. The tile's
+       tree lands at 175 to 200 ps with 24 ps of skew, so the window is still
+       missed and stands as an open item
    * - S1
      - An entry that a collision moves three positions earlier also ends
        three positions earlier, and the second entry starts where the first

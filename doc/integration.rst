@@ -16,7 +16,7 @@ planned figure, and the run records replace each one as the runs reach it.
 Outline
 -------
 
-The block is 205.2 um wide and 840.24 um tall (placed), with the tile column
+The block is 205.2 um wide and 848.88 um tall (routed, run top_final), with the tile column
 above a band of top-level logic and a clock strip along the west side. Every
 port sits on the south edge, and ``clk`` enters at the south-west corner. The
 exact pin positions and layers come with the block's LEF.
@@ -111,19 +111,19 @@ a tree inside each tile.
 
    * - Figure
      - Limit
-     - Planned
+     - Measured (``make clock-report``)
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 450 to 490 ps
-   * - mean arrival at the registers
+     - 458 to 484 ps
+   * - mean arrival at the top's registers
      - \-
-     - about 470 ps
+     - 462 ps (sign-off)
    * - skew within a tile
      - 80 ps
-     - 30 ps
+     - 24 ps
    * - skew across the block
      - 100 ps
-     - 45 ps
+     - 25 ps
 
 The correlator top balances its six blocks and their link receivers to
 595 ps. Since the port budgets count from the mean arrival, the hand-off
@@ -136,8 +136,9 @@ Supply
 VDD and VSS are taken from the block's M9 straps, which cover the whole block.
 The static IR drop is limited to 3% per rail from those straps down to the
 cells, shared as 2% in the top's grid and 1% inside each tile. Any drop in the
-chip's grid above the M9 straps is outside this budget. The drop is a planned
-figure until a routed run measures it.
+chip's grid above the M9 straps is outside this budget. The sign-off runs
+measured 0.49% in the tile and 1.29% in the top on the workload at TT, where
+the block draws 116 mW.
 
 Reset
 -----
@@ -145,7 +146,7 @@ Reset
 ``rst_n`` is synchronous and active low. A single low sample resets the
 whole block, which then stays in reset for at least 18 cycles. Counting from
 the last edge at which ``rst_n`` is sampled low, the first link word accepted
-is the one sampled 19 edges later. ``out_valid`` goes low from the second edge
+is the one sampled 19 edges later. ``out_valid`` goes low from the first edge
 after ``rst_n`` is first sampled low, and stays low until the first frame or
 reply after reset. A frame cut by the reset is ignored, and the links resume
 at the next frame header. The Reset section of the interface note gives the
@@ -172,8 +173,9 @@ Scan
 ----
 
 With ``scan_en`` high the block's flops form eight chains from ``scan_in[i]``
-to ``scan_out[i]``, each of about 12,000 flops (planned), which shift at up to
-100 MHz. One load takes about 120 us. ``scan_en`` must be low in functional
+to ``scan_out[i]``, of 13,496 to 13,513 flops, which shift at up to 100 MHz.
+One load takes about 135 us. A chain inverts or not by its length, as the
+layout flow records it. ``scan_en`` must be low in functional
 mode.
 
 Views
