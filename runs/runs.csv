@@ -20,3 +20,5 @@ tile_signoff_1,tile,signoff,40,0,8.3,,0,5281,func SS setup 40 ps and FF hold 8.3
 top_final,top,final,238,0,9.2,0,0,796,top flops behind the tiles in the chains (equiv passes); tile pins 268 ps (spread 0.9); insertion 466 ps; 4888 top cells; SLVT 0.1%; GDS merged
 tile_signoff_2,tile,signoff,40,0,8.3,,0,5281,recorded (runs/signoff.csv); SIGNOFF OPEN with gatesim pending; clock latency 189 ps and skew 22 ps; IR 0.49%; 56.6%
 tile_signoff_3,tile,signoff,40,0,8.3,,0,5281,SIGNOFF PASS after the RTL assertions were armed only after reset; gatesim 24 of 24; 48 min on 6 threads
+top_signoff_1,top,signoff,234,0,7.4,0,0,796,SIGNOFF FAIL: unread link bits not listed; tile report open and older than the RTL; no record row; 27 checks pass; 101 min
+top_signoff_2,top,signoff,234,0,7.4,0,0,796,SIGNOFF PASS (recorded); latency 461.5 ps and skew 7.4 ps at SS; IR 1.29%; 0 DRC markers beyond the stock classes; 109 min on 4 threads

@@ -15,3 +15,19 @@ iso_tile,setup_slack_ns,0.039967
 iso_tile,synth_cells,29122
 iso_tile,timed_endpoints,27774
 iso_tile,wire_length_um,290189
+iso_top,bench_cycles,4408
+iso_top,bench_event_interval_cycles,150
+iso_top,bench_latency_cycles,108
+iso_top,bench_latency_spread_cycles,0
+iso_top,cell_area_um2,796.228
+iso_top,core_area_um2,173053
+iso_top,die_area_um2,174190
+iso_top,excepted_endpoints,0
+iso_top,exceptions,2
+iso_top,hold_slack_ns,0.007432
+iso_top,period_ns,1
+iso_top,power_mw,115.96
+iso_top,setup_slack_ns,0.233612
+iso_top,synth_cells,3692
+iso_top,timed_endpoints,13624
+iso_top,wire_length_um,51960.9

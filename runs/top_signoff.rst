@@ -45,3 +45,31 @@ The causes, and what followed:
   gate-level simulation. The tile's third run passed on the current RTL and
   layout and is now the one under ``build/signoff/iso_tile``.
 - The figures are recorded by the next whole run (``--record``).
+
+Second run
+----------
+
+The second whole run, with --record, passed every check on the same layout
+(109 minutes on 4 threads, which DRC took from start to end while the
+other checks ran beside it)::
+
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+==========================  ====================
+Figure                      Value
+==========================  ====================
+setup, func, SS / TT / FF   +233.6 / +307.8 / +336.3 ps
+hold, func, SS / TT / FF    +29.9 / +16.0 / +7.4 ps
+setup, shift, SS            +5633.6 ps
+register clock latency, SS  461.5 ps, skew 7.4 ps
+register clock slew         23.1 ps
+port register skew          4.3 ps
+IR drop                     1.29% (limit 2%)
+DRC                         0 markers beyond the stock classes (146,302 in
+                            them), on 357 of 1,785 windows
+==========================  ====================
+
+The worst hold slack, 7.4 ps at FF, is the least margin of the run: the
+layout's repair aimed at 10 ps with the flow's own extraction.
+
