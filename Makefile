@@ -133,19 +133,26 @@ $(TILE_LEF): $(TILE_PLACED)
 	$(foreach corner,slow typical fast,\
 	  $(call tile_stage,do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=$(corner))$(newline))
 
-# Hand-off views of the routed tile, the same way, with its extracted
-# parasitics: the abstract LEF and Liberty at SS, TT and FF.
+# Hand-off views of the routed tile, the same way: the abstract LEF and
+# Liberty at SS, TT and FF. The parasitics are those that the sign-off
+# command extracts from the routed tile (its parasitics check alone, in a
+# folder of its own), so that the models time the tile as sign-off and flat
+# timing of the block do. The flow's own extraction gave clock-to-output
+# arcs about 4% slower than sign-off's, 16 ps on a 450 ps arc at SS.
 TILE_VIEWS := $(TILE_FLOW)/views
+TILE_EXTRACTION = $(SIGNOFF_DIR)/iso_tile.rc
+view_corners := slow:SS typical:TT fast:FF
 tile-views: $(TILE_VIEWS)/iso_tile.lef
 
 $(TILE_VIEWS)/iso_tile.lef: $(TILE_GDS)
 	mkdir -p $(TILE_VIEWS)
+	signoff run signoff/iso_tile.toml --only parasitics --out $(TILE_EXTRACTION) -j $(THREADS)
 	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_views.odb
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_views.sdc
-	$(foreach corner,slow typical fast,\
-	  $(call tile_stage,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(corner))$(newline)\
-	  cp $(TILE_RESULTS)/iso_tile_$(corner).lib $(TILE_VIEWS)/$(newline))
+	$(foreach pair,$(view_corners),\
+	  cp $(TILE_EXTRACTION)/parasitics/$(lastword $(subst :, ,$(pair))).spef $(TILE_RESULTS)/6_views.spef$(newline)\
+	  $(call tile_stage,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(firstword $(subst :, ,$(pair))))$(newline)\
+	  cp $(TILE_RESULTS)/iso_tile_$(firstword $(subst :, ,$(pair))).lib $(TILE_VIEWS)/$(newline))
 	cp $(TILE_RESULTS)/iso_tile.lef $@
 
 # TOP LAYOUT

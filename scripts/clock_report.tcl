@@ -56,18 +56,26 @@ foreach tile $tiles {
     set low [expr {[lindex $arrivals 0] - $pin}]
     set high [expr {[lindex $arrivals end] - $pin}]
     set skew [expr {$high - $low}]
-    set text [format "%s: %d flops, pin %.1f, pin to flop %.1f to %.1f (%s), skew %.1f (at most %.0f)" \
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $pin}]
+    set text [format "%s: %d flops, pin %.1f, pin to flop %.1f to %.1f (%s), mean %.1f, skew %.1f (at most %.0f)" \
         [dict get $tile_names $tile] [llength $arrivals] $pin $low $high \
-        [expr {$judged ? "within [join $window { to }]" : "SS window not judged"}] $skew $tile_skew_max]
+        [expr {$judged ? "within [join $window { to }]" : "SS window not judged"}] $mean $skew $tile_skew_max]
     verdict [expr {$skew <= $tile_skew_max && (!$judged || ($low >= [lindex $window 0] && $high <= [lindex $window 1]))}] $text
 }
 
 # BLOCK
 set top_arrivals [lsort -real [dict get $flops top]]
-if {[llength $top_arrivals]} {
-    puts [format "info top's own %d flops: %.1f to %.1f" [llength $top_arrivals] [lindex $top_arrivals 0] [lindex $top_arrivals end]]
-}
 set all_arrivals [lsort -real $all_arrivals]
+# The top's registers should sit at the mean arrival of the block's
+# registers, from which the port budgets count; the distance is printed,
+# since the specification gives it no limit.
+if {[llength $top_arrivals]} {
+    set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+    set block_mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+    puts [format "info top's own %d flops: %.1f to %.1f, mean %.1f, %+.1f from the block's mean of %.1f" \
+        [llength $top_arrivals] [lindex $top_arrivals 0] [lindex $top_arrivals end] $top_mean \
+        [expr {$top_mean - $block_mean}] $block_mean]
+}
 set insertion [lindex $all_arrivals end]
 set skew [expr {$insertion - [lindex $all_arrivals 0]}]
 verdict [expr {!$judged || $insertion <= $insertion_max}] [format "block insertion %.1f to %.1f over %d flops (%s)" \
