@@ -351,27 +351,33 @@ tile height is a multiple of 0.54 um. The width is a multiple of 0.432 um, the
 common multiple of the 0.054 um site and the 0.048 um M5 pitch, so that pins
 and straps sit on tracks in every tile.
 
-- die 197.424 x 49.14 um, a ratio of 4.0 to 1
-- core 195.264 um by 178 rows (48.06 um), 9,384 um2, with one row pair and
+The routed tile of the first full pass held 5,281 um2 of cells, 56.6% of
+that first core of 9,384 um2: the hold buffers of the hop inputs and scan
+hops (253 um2) and the clock gate copies (80 um2) came on top of the
+estimate. The core was therefore sized for 53% of the routed area.
+
+- die 203.04 x 50.76 um, a ratio of 4.0 to 1
+- core 200.88 um by 184 rows (49.68 um), 9,979.7 um2, with one row pair and
   1.08 um of margin at the edges
-- 52.5% utilization after placement (run place_197x49), which leaves the
-  clock tree and hold repair about 1.5 points below the 54% target
+- 49.6% utilization after placement (run place_203x51); the routed figure
+  is in the targets table of the README
 
 Column and block
 ~~~~~~~~~~~~~~~~
 
-The channels between tiles are plain, with no cells, and are 2.16 um high,
-the multiple of 0.54 um nearest 2 um and well under the 10 um limit. The tile
-pitch is therefore 51.30 um, and the column of sixteen tiles is
-16 x 49.14 + 15 x 2.16 = 818.64 um tall.
+The channels between tiles are plain, with no cells, and are 3.24 um high,
+well under the 10 um limit. The tile pitch of 54.00 um is a multiple of
+2.16 um, so that every tile's origin lies on whole row pairs and on whole M4
+tracks, where the west pins need them; the column of sixteen tiles is
+16 x 50.76 + 15 x 3.24 = 860.76 um tall.
 
-The top's logic sits in a band of 20.52 um of rows below tile 0, which
-starts 21.06 um above the die's edge. The top also owns a strip of standard
-cell rows 6.91 um wide along the west side of the column, which holds the
-column's clock tree, the ``scan_en`` buffers and the ``tile_id`` tie cells,
-and no other logic.
+The top's logic sits in a band of rows below tile 0, which starts 21.60 um
+above the die's edge. The top also owns a strip of standard cell rows
+6.372 um wide along the west side of the column, which holds the column's
+clock tree, the ``scan_en`` buffers and the ``tile_id`` tie cells, and no
+other logic.
 
-.. list-table:: Floorplan (built to placement)
+.. list-table:: Floorplan (built to routing)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -379,23 +385,23 @@ and no other logic.
      - Size (um)
      - Note
    * - tile
-     - 197.424 x 49.14
-     - 178 rows in the core
+     - 203.04 x 50.76
+     - 184 rows in the core
    * - channel between tiles
-     - 2.16
+     - 3.24
      - plain
    * - column
-     - 197.424 x 818.64
-     - sixteen tiles, at x = 6.912
+     - 203.04 x 860.76
+     - sixteen tiles, at x = 6.912, y = 21.60
    * - top band
-     - 204.12 x 20.52
+     - 209.736 x 21.06
      - below tile 0
    * - clock strip
-     - 6.91 wide
+     - 6.372 wide
      - west of the column
    * - block
-     - 205.2 x 840.24
-     - die
+     - 210.816 x 882.90
+     - die; the outline that 54% tile utilization gives
 
 All block ports sit on the south edge of the band, and ``clk`` enters at its
 south-west corner, at the foot of the clock strip. The top's supply grid is

@@ -31,19 +31,18 @@ export DONT_USE_CELLS
 
 # FLOORPLAN
 # Synthesis gives 29,100 cells and 4,240 um2 at a window depth of 12. The
-# scan swap adds 0.073 um2 to each of 6,666 flops (490 um2), and taps,
-# port buffers and repair bring the placed tile to 4,930 um2. The clock
-# tree and hold repair are taken to add 3% more, about 5,080 um2 in all,
-# which at 54% asks for 9,400 um2 of core. At four to one that is about
-# 195 x 48 um. The width is a multiple of 0.432 um, the common multiple of
-# the 0.054 um site and the 0.048 um M5 pitch, and the height a multiple of
-# 0.54 um, so that abutted tiles keep their rails in step: a die of
-# 197.424 x 49.14 um and a core of 195.264 um by 178 rows (48.06 um),
-# 9,384 um2.
-export TILE_WIDTH = 197.424
-export TILE_HEIGHT = 49.14
+# first routed tile (197.424 x 49.14 um, a core of 9,384 um2) held 5,281 um2
+# of cells after the scan swap, the clock tree, 3,191 hold buffers and 261
+# clock gate copies: 56.6% against the 54% limit. The core is therefore
+# sized for 53% of that routed area, about 9,980 um2; at four to one the
+# tile is 203.04 x 50.76 um. The width is a multiple of 0.432 um, the
+# common multiple of the 0.054 um site and the 0.048 um M5 pitch, and the
+# height a multiple of 0.54 um, so that abutted tiles keep their rails in
+# step: a core of 200.88 um by 184 rows (49.68 um), 9,979.7 um2.
+export TILE_WIDTH = 203.04
+export TILE_HEIGHT = 50.76
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
-export CORE_AREA = 1.08 0.54 196.344 48.6
+export CORE_AREA = 1.08 0.54 201.96 50.22
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
 

@@ -27,21 +27,21 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* ICG* \
 export DONT_USE_CELLS
 
 # FLOORPLAN
-# The column: sixteen tiles of 197.424 x 49.14 um, tile 0 at the south,
-# with plain channels of 2.70 um (ten rows) between them, so a tile starts
-# every 51.84 um. Below tile 0 lies the logic band; west of the column the
-# clock strip. Each tile's origin is a multiple of 0.432 um in x (sites and
-# M5 tracks) and of 2.16 um in y, whole row pairs and whole M4 tracks, so
-# that the tiles' rails and pins lie on the top's rails and tracks. A pitch
-# of 51.30 um left the west pins of twelve tiles between M4 tracks, where
-# the router found no access to them.
-#   width  0.54 + 6.372 + 197.424 + 0.864 = 205.20 um
-#   height 21.60 + 15 x 51.84 + 49.14 + 0.54 = 848.88 um
+# The column: sixteen tiles of 203.04 x 50.76 um, tile 0 at the south,
+# with plain channels of 3.24 um (twelve rows) between them, so a tile
+# starts every 54.00 um. Below tile 0 lies the logic band; west of the
+# column the clock strip. Each tile's origin is a multiple of 0.432 um in x
+# (sites and M5 tracks) and of 2.16 um in y, whole row pairs and whole M4
+# tracks, so that the tiles' rails and pins lie on the top's rails and
+# tracks. A pitch of 51.30 um once left the west pins of twelve tiles
+# between M4 tracks, where the router found no access to them.
+#   width  0.54 + 6.372 + 203.04 + 0.864 = 210.816 um
+#   height 21.60 + 15 x 54.00 + 50.76 + 0.54 = 882.90 um
 export TILE_X = 6.912
 export TILE_Y = 21.60
-export TILE_PITCH = 51.84
-export DIE_AREA = 0 0 205.2 848.88
-export CORE_AREA = 0.54 0.54 204.66 848.34
+export TILE_PITCH = 54.00
+export DIE_AREA = 0 0 210.816 882.90
+export CORE_AREA = 0.54 0.54 210.276 882.36
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/tiles.tcl
 

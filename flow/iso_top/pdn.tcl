@@ -12,14 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The M5 straps share the tiles' pitch and x positions (an offset of 4.752
 # um from the core's edge puts them over the tiles' own straps). The M6
-# straps repeat six times a tile pitch (51.84 um) and start 3.24 um above
+# straps repeat six times a tile pitch (54.00 um) and start 3.24 um above
 # each tile's edge, so that none of them lies in a channel.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.752
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 7.02
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 9.0 -offset 6.30
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 5.4
 # Wires of 1.6 um on M8 and M9 need 1.0 um between them.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
