@@ -73,3 +73,78 @@ deeper (209 ps), so we kept this tree. The skew of
 
 Not checked here: the block-level insertion, which adds the column tree's
 trunk and branches to these figures.
+
+Second tree, on the 203.04 x 50.76 um tile
+------------------------------------------
+
+The tile grew to 203.04 x 50.76 um for utilization (``runs/tile_floorplan.rst``),
+and the same tree then read 185.6 to 212.1 ps at placement (run
+``cts_icgx4_buf``). Its latest path, traced cell by cell from the clock pin
+in a session that loads the tree's database at SS with the M5 clock wire
+setting (late arrivals, derates included):
+
+.. code-block:: text
+
+    29.7  clkbuf_0_clk           BUFx24_ASAP7_75t_SL   x   1.2 um
+    60.2  clkbuf_1_0_0_clk       BUFx12f_ASAP7_75t_SL  x  58.2
+    85.1  clkbuf_2_1_0_clk       BUFx12f_ASAP7_75t_SL  x  97.6
+   112.5  clkbuf_3_2_0_clk       BUFx12f_ASAP7_75t_SL  x 140.9
+   140.1  clkbuf_4_4__f_clk      BUFx12f_ASAP7_75t_SL  x 152.0
+   178.0  clkbuf_leaf_19_clk     BUFx16f_ASAP7_75t_SL  x 149.3, 19 gates
+   227.8  pipeline[4] gate_19    ICGx4_ASAP7_75t_SL    x 131.2, 17 flops
+   230.3  flop clock pin
+
+The clock gate that drives its 16 flops takes 45 to 50 ps, the largest
+single stage, and the flops that no gate drives are balanced to it by a
+second leaf buffer. The builder reports (CTS-0968) that with M5 as both
+the top layer and the supply layer it keeps trunks short, so the tree
+needs four branching levels above the leaves. Two remedies follow from
+that path: a stronger gate, and stages that cost less than a buffer. Each
+was built from the same placed tile (20 s a run), read by the flow's
+report of the mean of early and late arrival at SS, before repair:
+
+=====================  ==============================================  ===================  =====
+Run                    Change from ``cts_icgx4_buf``                   Insertion SS (ps)    Skew
+=====================  ==============================================  ===================  =====
+cts_icgx4_buf          none                                            185.6 to 212.1       26.4
+cts_cluster30          leaf clusters of 30 flops, 40 um                191.8 to 214.0       22.1
+cts_cluster48          leaf clusters of 48 flops, 60 um                196.3 to 213.6       17.3
+cts_gates8             gates split to 8 flops                          193.8 to 224.0       30.3
+cts_slew80             slew aim 80 ps                                  185.2 to 209.5       24.3
+cts_icgx5_buf          ICGx5 gates                                     185.0 to 201.9       16.9
+cts_icgx6p67           ICGx6p67DC gates                                193.2 to 209.9       16.8
+cts_icgx8              ICGx8DC gates                                   193.0 to 211.3       18.4
+cts_icgx5_inv          ICGx5 gates, tree of INVx8, x11 and x13         181.3 to 195.9       14.6
+cts_icgx5_inv_g24      as above, gates split to 24 flops               186.0 to 198.4       12.3
+cts_icgx5_inv_x6       as above with INVx6 as well                     186.3 to 207.6       21.2
+=====================  ==============================================  ===================  =====
+
+Eleven more runs changed one setting more, and none came closer: buffer
+distance 100 um (the same tree as ``cts_icgx4_buf``), no BUFx12f (200.4 to
+217.7), ICGx5 with groups of 12 (202.2 to 221.1) or 24 (190.8 to 209.4),
+ICGx5 with a slew aim of 80 (191.3 to 202.9), with leaf clusters of 16
+(191.3 to 217.2), of 24 in 30 um (186.9 to 212.1) or of 20 at a slew aim
+of 80 (188.9 to 209.2), with a skew limit of 15 (200.2 to 215.3), a sink
+slew limit of 50 (198.6 to 215.4), a sink buffer load derate of 0.5 (the
+same as ``cts_icgx5_buf``), inverters and buffers mixed (the same as
+``cts_icgx5_buf``); with inverters, a skew limit of 15 or rules on every
+level (both the same as ``cts_icgx5_inv``), ICGx8DC gates (196.7 to
+222.1) and a slew aim of 80 (189.1 to 207.5).
+
+The builder's choices move by several picoseconds from one setting to the
+next, so only the two changes that the path called for are kept: ICGx5
+gates and a tree of SLVT inverters (``flow/iso_tile/config.mk``). Inverter
+stages are half a buffer, which lets the builder size each stage for its
+load; the flow's report reads every flop at a rising edge, so each path
+has an even number of inversions.
+
+After routing, with the flow's own extraction (run ``tile_final_2``):
+
+.. code-block:: text
+
+   slow: 6666 flops, insertion 167.4 to 182.6 ps, mean 174.7, skew 15.2, 0 outside 150 to 190 ps
+   fast: 6666 flops, insertion 114.3 to 129.7 ps, mean 121.9, skew 15.5
+
+The figure that the specification judges is the flat block's, from the
+tile pin that the column tree drives, with sign-off's extraction
+(``make clock-report``, ``runs/own_checks.rst``).

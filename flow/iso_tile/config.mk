@@ -102,14 +102,18 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 # whole width of its unit. With the gates split into groups of at most 16
 # flops and made LVT, it took 230 ps, and a trunk of our own no less,
 # since the builder keeps trunks short where M5 is both the top layer and
-# the supply layer. The tree and the gates are therefore SLVT, about 380
-# cells in all; the aim is the middle of the window, and delay cells at
-# the root make up what the tree alone lacks.
+# the supply layer. The tree and the gates are therefore SLVT. On the
+# 203 x 51 um tile a buffer tree with ICGx4 gates read 186 to 212 ps at
+# placement, of which 45 to 50 ps in the gate that drives 16 flops; ICGx5
+# gates took 10 ps off the latest flops, and a tree of inverters, which
+# gives the builder stages of half a buffer, 6 ps more (181 to 196 ps,
+# runs/tile_clock_tree.rst). Delay cells at the root make up what the tree
+# alone lacks, should it come out below the aim.
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 16
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -root_buf BUFx24_ASAP7_75t_SL -max_skew 25 -max_slew 60 -repair_clock_nets
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
+export CTS_ARGS = -buf_list {INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL} \
+  -root_buf INVx13_ASAP7_75t_SL -max_skew 25 -max_slew 60
 export CLOCK_INSERTION_MIN = 150
 export CLOCK_INSERTION_MAX = 190
 export CLOCK_INSERTION_AIM = 170
