@@ -77,12 +77,24 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 # clock_tree_synthesis builds only the tree of the top's registers, below
 # net clock_top_net. That tree is delayed by the tile's internal clock delay,
 # as the tile's Liberty gives it, so the top's registers sit at the mean
-# arrival of the tiles' flops.
+# arrival of the tiles' flops. The tile's tree is SLVT, so the chain and the
+# tree of the top's registers are SLVT too: with LVT cells they sat 19 ps
+# after the tiles' flops at SS and 15 ps before them at FF, since LVT slows
+# more than SLVT from FF to SS (make clock-report before run top_final_2).
 export PRE_CTS_TCL = $(HOOKS)/column_clock.tcl
+# The tree step aims the top's registers at the tile pins' mean arrival
+# plus the middle of the shortest and longest paths of the tile's Liberty.
+# The flat block (make clock-report, signoff's extraction) then read them
+# 13.6 ps (SS) and 15.9 ps (FF) before the block's mean, where the estimate
+# had read +2.6 and -6.2 ps: the tile's flops lie at 170.5 ps from its pin
+# at SS, not at the Liberty's middle of 164.0, and the routed chain is
+# faster than its estimate. The targets move by the difference.
+export TOP_CLOCK_OFFSET = slow 16.2 fast 9.7
 export COLUMN_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export COLUMN_CLOCK_REPEAT = 220
-export TOP_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export CTS_ARGS = -clk_nets clock_top_net -sink_clustering_enable -repair_clock_nets
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_ARGS = -clk_nets clock_top_net -sink_clustering_enable -repair_clock_nets \
+  -buf_list {INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
 # The port budgets follow the tree, so timing is repaired only once the
 # constraints are read again after it.
 export SKIP_CTS_REPAIR_TIMING = 1
