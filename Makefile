@@ -46,7 +46,7 @@ TILE_PLACED := $(TILE_RESULTS)/3_place.def
 TILE_LEF := $(TILE_RESULTS)/iso_tile.lef
 TOP_PLACED := $(TOP_RESULTS)/3_place.def
 
-.PHONY: all test synth synth-tile synth-top tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-views top-place check-floorplan early picture cases-check clean-flow
+.PHONY: all test synth synth-tile synth-top tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-views top-place check-floorplan early picture pictures cases-check clean-flow
 
 all: tile-place top-place
 
@@ -325,6 +325,14 @@ PICTURE_LEFS := $(CELL_LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
 picture: $(TILE_PLACED)
 	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_PLACED) IMAGE=build/tile_place.png \
 	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_place.png.log 2>&1
+
+# The routed tile and block, as doc/images holds them (copied by hand).
+pictures: $(TILE_FINAL) $(TOP_FINAL)
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_FINAL) IMAGE=build/tile_final.png \
+	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_final.png.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS) $(TILE_VIEWS)/iso_tile.lef" DEF=$(TOP_FINAL) \
+	  IMAGE=build/block_final.png RESOLUTION=1.4 \
+	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/block_final.png.log 2>&1
 
 # TESTS
 # The model's own tests, the committed cases against a fresh generation,
