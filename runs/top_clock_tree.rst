@@ -83,3 +83,43 @@ the tile's longest clock tree path without the 5% late derate, which adds
 10 ps. The top's registers need no delay buffers behind the tap: the tap,
 the chain's root in the band and the tool's two-level tree put them 3 ps
 after the mean of the tiles' flops.
+
+Second pass: the taller column and the top's registers
+------------------------------------------------------
+
+The column grew to a tile pitch of 54.00 um (``runs/tile_floorplan.rst``),
+and the tile's clock pin now drives an INVx13 (7.4 fF) in place of a
+BUFx24 (2.3 fF), so each pair buffer of the column tree sees a slew of
+47 ps at the tile pins, against 25 ps before. The tree itself is unchanged:
+18 buffers, the tile pins 264.3 to 265.9 ps early and 300.3 to 302.7 ps late
+at SS, a spread of 2.4 ps (final report of run ``top_final_2``).
+
+The flat block (``make clock-report`` on both levels' netlists with the
+sign-off command's extraction, arrivals late and without derates) showed
+that the top's registers no longer sat at the mean arrival, from which the
+port budgets count:
+
+======================================  ============  ============  ============
+Top registers against the block's mean  SS            FF            Chain and tree
+======================================  ============  ============  ============
+LVT chain and tree, as before           +19           -15           BUFx4 LVT
+SLVT BUFx4 chain, SLVT buffer tree      -17           -27           BUFx4 SLVT
+SLVT BUFx12f chain, SLVT inverter tree  -13.6         -15.9         2 delay buffers
+as above, targets moved (top_final_2)   -0.4          -7.1          3 delay buffers
+======================================  ============  ============  ============
+
+The first three rows are differences of the flat report's tile and top
+means read by hand; the last two are the report's own line (it now prints
+each tile's mean and the top's distance from the block's mean). LVT cells
+slow down more than the tile's SLVT tree from FF to SS, so no count of LVT
+delay buffers could meet both corners. With an SLVT chain the two corners
+differ by about 2 ps, and what is left is the tree step's estimate: it aims
+at the middle of the Liberty's shortest and longest tile paths (164.0 ps at
+SS, where the flops' mean is 170.5 ps) and with placement parasitics, and
+read the registers +2.6 (SS) and -6.2 ps (FF) from their aim where the flat
+block read -13.6 and -15.9. ``TOP_CLOCK_OFFSET`` moves the aims by those
+differences, and the delay buffers are now chosen to make the larger of the
+two corners' distances smallest.
+
+The block's insertion at SS is 470.7 to 491.6 ps (limit 595), and its skew
+21.0 ps at SS and 23.4 ps at FF (limit 100).
