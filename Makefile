@@ -371,9 +371,17 @@ signoff: tile-final tile-views top-final
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints of
 # the tile, and GDS, LEF, netlist, parasitics and constraints of the block.
-# The netlists and parasitics are those that the sign-off runs extracted.
+# The netlists, parasitics and constraints come from the sign-off command's
+# parasitics and slack checks alone, run on each level in a folder of its
+# own, so that the target needs no whole sign-off run: the netlist written
+# from the layout, the extracted parasitics, and the constraints as the
+# command applied them in each mode and at each corner, in ns, with the port
+# budgets' reference pins resolved.
 HANDOFF_DIR := build/handoff
 TOP_LEF := $(TOP_RESULTS)/iso_top.lef
+handoff_run = $(SIGNOFF_DIR)/$(1).handoff
+handoff_sdc = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
+  cp $(call handoff_run,$(1))/timing/$(mode)/$(corner)/effective.sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc$(newline)))
 
 top-abstract: $(TOP_LEF)
 
@@ -381,16 +389,19 @@ $(TOP_LEF): $(TOP_GDS)
 	$(call top_stage,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
 
 handoff: tile-views top-abstract
+	signoff run signoff/iso_tile.toml --only parasitics,slack --out $(call handoff_run,iso_tile) -j $(THREADS)
+	signoff run signoff/iso_top.toml --only parasitics,slack --out $(call handoff_run,iso_top) -j $(THREADS)
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/iso_tile $(HANDOFF_DIR)/iso_top
 	cp $(TILE_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
 	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_slow.lib $(TILE_VIEWS)/iso_tile_typical.lib \
 	  $(TILE_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
-	cp $(TILE_RESULTS)/6_final.sdc $(HANDOFF_DIR)/iso_tile/iso_tile.sdc
-	cp $(SIGNOFF_DIR)/iso_tile/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
-	cp $(SIGNOFF_DIR)/iso_tile/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
+	cp $(call handoff_run,iso_tile)/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
+	cp $(call handoff_run,iso_tile)/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
+	$(call handoff_sdc,iso_tile)
 	cp $(TOP_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
 	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF_DIR)/iso_top/iso_top.sdc
-	cp $(SIGNOFF_DIR)/iso_top/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
-	cp $(SIGNOFF_DIR)/iso_top/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
+	cp $(call handoff_run,iso_top)/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
+	cp $(call handoff_run,iso_top)/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
+	$(call handoff_sdc,iso_top)
 	ls -l $(HANDOFF_DIR)/*
