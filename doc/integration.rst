@@ -10,13 +10,14 @@ place, clock, power and time the block. The behaviour at the ports is
 specified in *Tocantins-ISO interface*, and the structure, floorplan and
 clocking in *Tocantins-ISO specification*.
 
-Nothing below has been built or measured yet. Every size and delay is a
-planned figure, and the run records replace each one as the runs reach it.
+The sizes and delays below are measured on the routed block, each with the
+run or check that gave it; the run records in the repository hold the
+details.
 
 Outline
 -------
 
-The block is 205.2 um wide and 848.88 um tall (routed, run top_final), with the tile column
+The block is 210.816 um wide and 882.90 um tall (routed, run top_final_2), with the tile column
 above a band of top-level logic and a clock strip along the west side. Every
 port sits on the south edge, and ``clk`` enters at the south-west corner. The
 exact pin positions and layers come with the block's LEF.
@@ -114,16 +115,19 @@ a tree inside each tile.
      - Measured (``make clock-report``)
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 458 to 484 ps
-   * - mean arrival at the top's registers
+     - 470.7 to 491.6 ps
+   * - tile ``clk`` pin to every flop of the tile
+     - 150 to 190 ps
+     - 161.8 to 180.0 ps
+   * - mean arrival at the block's registers
      - \-
-     - 462 ps (sign-off)
+     - 479.1 ps; the top's registers 0.4 ps before it (7.1 ps at FF)
    * - skew within a tile
      - 80 ps
-     - 24 ps
+     - 17.4 ps
    * - skew across the block
      - 100 ps
-     - 25 ps
+     - 21.0 ps
 
 The correlator top balances its six blocks and their link receivers to
 595 ps. Since the port budgets count from the mean arrival, the hand-off

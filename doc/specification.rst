@@ -674,10 +674,16 @@ planned figures until a routed run measures them.
 Threshold voltages
 ------------------
 
-Cells are LVT, flops and clock buffers included. SLVT cells are allowed on the
-critical paths only, up to 28% of the cells at each level, and no other
-threshold voltage is used. We expect the sorter's compare-exchange layers and
-the window stage's delta-R and cone-sum logic to take most of them.
+Cells are LVT, flops included. SLVT cells are allowed on the critical paths,
+up to 28% of the cells at each level, and no other threshold voltage is used.
+We expect the sorter's compare-exchange layers and the window stage's delta-R
+and cone-sum logic to take most of them. The clock trees are the exception:
+an LVT tree put the tile's flops 300 to 330 ps behind its pin, far outside
+the window of 150 to 190 ps, so the tile's tree and clock gates are SLVT,
+and so are the chain and tree of the top's registers, which must slow down
+from FF to SS as the tile's tree does to stay at the block's mean arrival
+(run records "Tile clock tree" and "Column clock tree of the top"). The
+routed block has 6.9% SLVT cells (``make vt-mix``).
 
 Sign-off levels
 ---------------
@@ -714,5 +720,6 @@ The project's own scripts measure what the sign-off command does not:
 - a scan shift simulation through every chain
 - a four-state simulation in which no control output is unknown after reset
 
-Every figure in the sections from Sizes on is planned. None has been measured
-yet, and the run records give each one as the runs reach it.
+Figures in the sections from Sizes on that a table or sentence calls planned
+or estimated were set before the runs; the measured ones name the run or
+check that gave them, and the run records hold the rest.

@@ -22,3 +22,9 @@ tile_signoff_2,tile,signoff,40,0,8.3,,0,5281,recorded (runs/signoff.csv); SIGNOF
 tile_signoff_3,tile,signoff,40,0,8.3,,0,5281,SIGNOFF PASS after the RTL assertions were armed only after reset; gatesim 24 of 24; 48 min on 6 threads
 top_signoff_1,top,signoff,234,0,7.4,0,0,796,SIGNOFF FAIL: unread link bits not listed; tile report open and older than the RTL; no record row; 27 checks pass; 101 min
 top_signoff_2,top,signoff,234,0,7.4,0,0,796,SIGNOFF PASS (recorded); latency 461.5 ps and skew 7.4 ps at SS; IR 1.29%; 0 DRC markers beyond the stock classes; 109 min on 4 threads
+place_203x51,tile,detailed placement,,,,,,4946,floorplan 203.04 x 50.76 um (4.0 to 1) for 54% after routing; 49.6% utilization; ideal clocks
+cts_icgx4_buf,tile,clock tree,,,,,,,tree of SLVT buffers behind ICGx4 gates on the new outline: insertion 185.6 to 212.1 ps at SS before repair
+cts_icgx5_inv,tile,clock tree,,,,,,,ICGx5 gates and a tree of SLVT inverters: insertion 181.3 to 196.0 ps at SS before repair; kept
+tile_final_2,tile,final,23.5,0,6.3,,0,5387,flow report; insertion 167.4 to 182.6 ps at SS (flow extraction); views from sign-off's extraction
+top_final_2,top,final,,,,0,0,,tile pitch 54.00 um; SLVT chain and inverter tree for the top's registers; 3 delay buffers; top registers -0.4 ps (SS) and -7.1 ps (FF) from the block's mean
+tile_signoff_4,tile,signoff,31.1,0,6.4,,0,5355,SIGNOFF PASS (recorded); 53.98% utilization; IR 0.41%; 7.24 mW; 28 min on 8 threads

@@ -83,3 +83,45 @@ took 48 minutes and passed every check that applies:
 The mutant check at this level drew its own 30 and 20 mutants and passed
 both bars. The two targets that the command does not judge, the tile clock
 window and utilization, stay open in ``signoff/pending`` as before.
+
+Fourth run: the 203.04 x 50.76 um tile, SIGNOFF PASS
+-----------------------------------------------------
+
+Run ``tile_signoff_4`` judged the tile of the second full pass: the outline
+sized for 54% after routing (``runs/tile_floorplan.rst``), the SLVT inverter
+tree behind ICGx5 gates (``runs/tile_clock_tree.rst``), and views written
+from the sign-off command's own extraction. The whole run on 8 threads
+(``signoff run signoff/iso_tile.toml -j 8 --record --out build/signoff/iso_tile``)
+took 28 minutes:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 143 s
+   PASS  clocks       10 of 10 items passed, 588 s
+   PASS  drc          3 of 3 items passed, 614 s
+   PASS  mutants      2 of 2 items passed, 711 s
+   PASS  gatesim      24 of 24 items passed, 1095 s
+   PASS  power        3 of 3 items passed, 1633 s
+   PASS  ir           2 of 2 items passed, 1674 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=10306 core_area_um2=9979.7 cell_area_um2=5354.7 power_mw=7.2411 setup_slack_ns=0.031148 hold_slack_ns=0.006391
+   SIGNOFF PASS iso_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+==================  =============  =============  =============
+Slack (ps)          SS             TT             FF
+==================  =============  =============  =============
+setup, func         +31.1          +148.7         +209.6
+hold, func          +27.1          +15.0          +6.4
+setup, shift        +4531.1        +4648.7        +4709.6
+hold, shift         +27.1          +15.0          +6.4
+==================  =============  =============  =============
+
+The worst setup path runs from the ``tile_id[3]`` input to the
+configuration's active bits, the worst hold path at FF from the north hop
+input into ``u_exchange``. The placement check gives 36,163 cells and a
+utilization of 53.98% (5,354.7 um2 of 9,979.7 um2), the drop is 0.41% on
+VDD and 0.32% on VSS (limit 1%), and power on the workload at TT 7.24 mW.
+The clock check reads a slew of at most 42 ps at TT and port registers
+within 6.8 ps of the mean arrival. The mutant survivors it notes (13, 27,
+96, 98 and 101 of its own draw) left both bars met; they were not worked
+here.
