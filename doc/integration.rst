@@ -130,9 +130,11 @@ a tree inside each tile.
      - 21.0 ps
 
 The correlator top balances its six blocks and their link receivers to
-595 ps. Since the port budgets count from the mean arrival, the hand-off
-constraints give the measured mean arrival as a figure, so that they can be
-read without our sign-off set-up.
+595 ps. Since the port budgets count from the mean arrival, each hand-off
+constraint file takes its port delays from a register at the mean arrival
+of its corner (``-reference_pin``), so that the files can be read without
+our sign-off set-up. The block's mean arrival is 479.1 ps at SS and
+334.3 ps at FF in the flat block (``make clock-report``).
 
 Supply
 ------
@@ -191,42 +193,49 @@ chip therefore times the block from its netlist and SPEF with the tile's
 Liberty models, which must agree with flat timing within 10 ps on every
 tile-boundary path at SS and FF.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off views (``make handoff``)
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 16 30 30 24
 
    * - View
      - Tile
      - Block
      - Status
    * - GDS
-     - yes
-     - yes, tiles merged
-     - not built
+     - ``iso_tile.gds``
+     - ``iso_top.gds``, tiles merged
+     - built
    * - LEF
-     - yes
-     - yes
-     - not built
+     - ``iso_tile.lef``, abstract
+     - ``iso_top.lef``, abstract
+     - built
    * - Liberty
-     - SS, TT and FF
+     - SS, TT and FF, one corner a session, from the sign-off extraction
      - \-
-     - not built
+     - built
    * - netlist
      - routed, with scan
-     - routed, with scan
-     - not built
+     - routed, with scan, tiles as instances
+     - built
    * - SPEF
-     - yes
-     - yes
-     - not built
+     - one set of rules, written for SS, TT and FF
+     - the same
+     - built
    * - SDC
-     - functional and shift
-     - functional and shift
-     - constraints written, hand-off copies not built
+     - ``func`` and ``shift``, each at SS, TT and FF, in ns
+     - the same
+     - built
 
-The Makefile target for the hand-off views builds all of them from a clean
-checkout of the repository and the installed tools. That target does not
-exist yet, so none of the views can be built today.
+``make handoff`` builds all of them from a clean checkout of the repository
+and the installed tools, in about 9 minutes on 8 threads, under
+``build/handoff`` (run record "Hand-off views from a clean checkout"). The
+constraints are those that the sign-off command applied, with each port
+delay's reference pin resolved to a register at the mean arrival, so they
+can be read without our sign-off set-up.
 
-The block is not signed off. The sign-off state of each level, and what is
-still open, is given in the run records.
+Both levels give SIGNOFF PASS. The block is not signed off as a whole,
+because the tile's models read up to 37.9 ps less slack than flat timing on
+the scan loop at the north end (tile 15's up chains turning into its own
+down chains), against the 10 ps allowed; on every other tile-boundary pin
+they agree within 9.3 ps. The models are pessimistic there, so timing the
+block on them stays safe; the run records give the details.
