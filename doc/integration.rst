@@ -93,7 +93,7 @@ a flop through one buffer.
      - out
      - 8
      - 550
-     - scan chain outputs, undefined in functional mode
+     - scan chain outputs, low while ``scan_en`` is low
 
 In scan shift every port has 4.0 ns of input and output delay, 40% of the
 10 ns period. On the hold side the constraints take every minimum delay as 0

@@ -474,5 +474,5 @@ from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs up the column through
 every tile, back down, and then through the top's own flops. Chains shift on
 the rising edge at up to 100 MHz. The chains hold 13,496 to 13,513 flops, and
 whether each inverts is given by the layout flow.
-In functional mode ``scan_en`` must be low, and ``scan_out`` is then
-undefined.
+In functional mode ``scan_en`` must be low, and ``scan_out`` is then low:
+each chain ends on an AND gate with ``scan_en`` ahead of its output buffer.

@@ -626,7 +626,11 @@ location after the first global placement.
 The top closes each pair of tile chains at tile 15 and puts its own registers
 at the tail of each chain, so block chain i runs from ``scan_in[i]`` up
 through tiles 0 to 15, down through tiles 15 to 0, and then through 168 or
-169 of the top's registers to ``scan_out[i]``. The plan put the top's
+169 of the top's registers and an AND gate with ``scan_en`` to
+``scan_out[i]``. The gate holds ``scan_out`` low in functional mode, where
+the last flop of a chain may be a register without a reset value: without
+it, three scan outputs of the routed block were unknown for 6 to 47 cycles
+after reset in the four-state simulation. The plan put the top's
 registers at the head. They moved to the tail because the equivalence check
 compares every tile input with the synthesized netlist at ``scan_en`` = 0,
 where ``scan_in[i]`` drives tile 0's ``scan_up_in[i]`` directly (run record

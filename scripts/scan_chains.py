@@ -6,6 +6,9 @@ from collections import deque
 
 NONINVERTING = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# The AND gates with scan_en at the block's scan outputs, which the layout
+# names so; a chain passes their A input unchanged while scan_en is high.
+OUTPUT_GATE = "scan_out_gate_"
 
 
 # NETLIST
@@ -63,7 +66,8 @@ class Graph:
                     for index, bit in enumerate(bits(net, high)):
                         port = pin if high is None else f"{pin}[{index}]"
                         self.loads.setdefault(normalize(bit), []).append(("block", cell, instance, connections, port))
-                elif pin == "SI" or (pin == "A" and (NONINVERTING.match(cell) or INVERTING.match(cell))):
+                elif pin == "SI" or (pin == "A" and (NONINVERTING.match(cell) or INVERTING.match(cell)
+                                                     or normalize(instance).startswith(OUTPUT_GATE))):
                     self.loads.setdefault(normalize(net), []).append(("cell", cell, instance, connections, pin))
 
 

@@ -71,6 +71,7 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan.tcl
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
 
 # CLOCK TREE
 # The column tree is built by hand with a repeater every 220 um or less;

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [$block findGroup clock_strip]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_ENABLE_BUFFER)]
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUTPUT_GATE)]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -57,8 +58,10 @@ global_connect
 
 # CHAINS
 # Block chain i runs from scan_in[i] up and down the column of tiles, then
-# from tile 0's scan_dn_out[i] through a share of the top's flops to the
-# buffer of scan_out[i]. The top's flops follow the tiles rather than lead
+# from tile 0's scan_dn_out[i] through a share of the top's flops and an
+# AND gate with scan_en to the buffer of scan_out[i], so that scan_out is
+# low in functional operation instead of showing the last flop, which may
+# hold no reset value. The top's flops follow the tiles rather than lead
 # them, so that tile 0's scan inputs stay on the ports' nets as in the RTL,
 # which the equivalence check compares; scan_out is the one output that the
 # chains rewire. The shares are cut by x in the order of the scan_out
@@ -124,8 +127,17 @@ foreach chain $order {
         set here [$next getLocation]
         set share [lsearch -all -inline -not -exact $share $next]
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    lassign [[[lindex $port_buffers 0] getInst] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    set net [odb::dbNet_create $block "scan_out_gate_${chain}_net"]
+    [$gate findITerm Y] connect $net
     foreach iterm $port_buffers {
         $iterm connect $net
     }
 }
-utl::info FLW 981 "Stitched [llength $flops] top flops into $chains chains behind the tiles."
+global_connect
+utl::info FLW 981 "Stitched [llength $flops] top flops into $chains chains behind the tiles, each ending on an AND gate with scan_en."
