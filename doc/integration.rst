@@ -237,5 +237,5 @@ Both levels give SIGNOFF PASS. The block is not signed off as a whole,
 because the tile's models read up to 37.9 ps less slack than flat timing on
 the scan loop at the north end (tile 15's up chains turning into its own
 down chains), against the 10 ps allowed; on every other tile-boundary pin
-they agree within 9.3 ps. The models are pessimistic there, so timing the
+they agree within 8.4 ps. The models are pessimistic there, so timing the
 block on them stays safe; the run records give the details.

@@ -28,3 +28,6 @@ cts_icgx5_inv,tile,clock tree,,,,,,,ICGx5 gates and a tree of SLVT inverters: in
 tile_final_2,tile,final,23.5,0,6.3,,0,5387,flow report; insertion 167.4 to 182.6 ps at SS (flow extraction); views from sign-off's extraction
 top_final_2,top,final,,,,0,0,,tile pitch 54.00 um; SLVT chain and inverter tree for the top's registers; 3 delay buffers; top registers -0.4 ps (SS) and -7.1 ps (FF) from the block's mean
 tile_signoff_4,tile,signoff,31.1,0,6.4,,0,5355,SIGNOFF PASS (recorded); 53.98% utilization; IR 0.41%; 7.24 mW; 28 min on 8 threads
+top_signoff_3,top,signoff,,,,,,,whole run on top_final_2 stopped after 25 minutes (lvs and mutants had passed): the routed four-state simulation then showed scan_out unknown after reset
+top_final_3,top,final,188.5,0,6.9,0,0,829,each block chain ends on an AND gate with scan_en; top registers -0.6 ps (SS) and -7.0 ps (FF) from the block's mean; partial sign-off of 12 checks passes
+top_signoff_4,top,signoff,188.5,0,6.9,0,0,829,SIGNOFF PASS (recorded) on top_final_3; IR 1.47%; 120 mW; mutants 26/30 and 16/20; 54 min on 10 threads

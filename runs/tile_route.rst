@@ -25,12 +25,12 @@ We tried one change at placement and judged it at global route: the unit
 bands at a density of 0.65 in place of 0.75, which makes the sorter band
 taller. It made the horizontal wires longer, not the bands emptier:
 
-===========================  ===============  ==============  ============
-Unit density                 Edges over       Die above 100%  Clock mean
-===========================  ===============  ==============  ============
-0.75 (kept)                  685 (737 tracks) 6.0%            192 ps
-0.65                         2,425 (2,670)    20.5%           201 ps
-===========================  ===============  ==============  ============
+===========================  ================  ==============  ============
+Unit density                 Edges over        Die above 100%  Clock mean
+===========================  ================  ==============  ============
+0.75 (kept)                  685 (737 tracks)  6.0%            192 ps
+0.65                         2,425 (2,670)     20.5%           201 ps
+===========================  ================  ==============  ============
 
 With 0.75 kept, detailed routing on M1 to M5 converged from 5,274
 markers after its first pass to none, in 9 s on 8 threads. Filler and decap cells of all three thresholds

@@ -106,10 +106,11 @@ LVT chain and tree, as before           +19           -15           BUFx4 LVT
 SLVT BUFx4 chain, SLVT buffer tree      -17           -27           BUFx4 SLVT
 SLVT BUFx12f chain, SLVT inverter tree  -13.6         -15.9         2 delay buffers
 as above, targets moved (top_final_2)   -0.4          -7.1          3 delay buffers
+and scan output gates (top_final_3)     -0.6          -7.0          3 delay buffers
 ======================================  ============  ============  ============
 
 The first three rows are differences of the flat report's tile and top
-means read by hand; the last two are the report's own line (it now prints
+means read by hand; the last three are the report's own line (it now prints
 each tile's mean and the top's distance from the block's mean). LVT cells
 slow down more than the tile's SLVT tree from FF to SS, so no count of LVT
 delay buffers could meet both corners. With an SLVT chain the two corners
@@ -121,5 +122,7 @@ block read -13.6 and -15.9. ``TOP_CLOCK_OFFSET`` moves the aims by those
 differences, and the delay buffers are now chosen to make the larger of the
 two corners' distances smallest.
 
-The block's insertion at SS is 470.7 to 491.6 ps (limit 595), and its skew
-21.0 ps at SS and 23.4 ps at FF (limit 100).
+On the signed-off layout (run top_final_3, with the AND gates that end the
+scan chains, ``runs/top_scan.rst``) the block's insertion at SS is 470.7 to
+491.6 ps (limit 595), and its skew 21.0 ps at SS and 24.5 ps at FF (limit
+100).

@@ -48,3 +48,29 @@ order and inversion from the layout.
 This order differs from the specification's Scan section, which puts the
 top's registers at the head of each chain. No shift simulation of the block
 chains was run here.
+
+Scan outputs in functional mode
+-------------------------------
+
+On the second pass (tile pitch 54.00 um) the stitching walked the top's
+flops in a new order, and the four-state simulation of the routed block
+(``make xcheck-netlist`` with the routed netlists of both levels, case
+r5_reset_short) failed:
+
+.. code-block:: text
+
+   scan_out[1]: unknown in 6 of 2314 cycles, first at cycle 2
+   scan_out[5]: unknown in 47 of 2314 cycles, first at cycle 2
+   scan_out[7]: unknown in 6 of 2314 cycles, first at cycle 2
+   XCHECK FAIL: 3 outputs unknown after reset in r5_reset_short
+
+The last flop of those chains is a data register without a reset value,
+and scan_out showed it. The first pass had passed only because its chains
+happened to end on registers that reset. Each chain now ends on an AND2x2
+with scan_en ahead of the output buffer (``flow/iso_top/scan.tcl``), so
+scan_out is low in functional mode, and the chain tracer of
+``make scan-sim`` passes those gates by name. On the routed block of run
+top_final_3 every output is known from cycle 2 in the same simulation, the
+eight chains still shift 128 bits through 13,496 to 13,513 flops, and the
+sign-off command's equivalence and structure checks pass (the scan outputs
+stay under [[inserted]], compared only at scan_en = 0).

@@ -73,3 +73,46 @@ DRC                         0 markers beyond the stock classes (146,302 in
 The worst hold slack, 7.4 ps at FF, is the least margin of the run: the
 layout's repair aimed at 10 ps with the flow's own extraction.
 
+
+Third and fourth runs: the second pass
+--------------------------------------
+
+The third whole run (top_signoff_3) judged the block of run top_final_2,
+with the 54.00 um tile pitch, the SLVT chain of the top's registers and
+the tile views from the sign-off extraction. It was stopped after 25
+minutes, with lock, design, bench, coverage, mutants and lvs passed, when
+the four-state simulation of the routed netlists showed three scan outputs
+unknown after reset (``runs/top_scan.rst``). The fourth (top_signoff_4)
+judged the block of run top_final_3, whose chains end on AND gates with
+scan_en, on 10 threads with --record, and passed every check that applies
+in 54 minutes::
+
+    PASS  drc          3 of 3 items passed, 3224 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+setup, func, SS / TT / FF   +188.5 / +298.3 / +355.6 ps
+hold, func, SS / TT / FF    +30.8 / +15.8 / +6.9 ps
+setup, shift, SS            +5588.5 ps
+worst setup path, SS        scan_in[5] to tile 0's scan_up_in[5]
+worst hold path, FF         link0_data[7] to u_link_rx0/payload[7]
+register clock slew, TT     19.1 ps
+port register skew, SS      2.5 ps
+IR drop                     1.47% VDD, 1.30% VSS (limit 2%)
+power, workload at TT       120 mW
+coverage                    99.5% of lines, 98.8% of branches
+mutants, all / control      26 of 30 / 16 of 20
+DRC                         0 markers beyond the 13 stock classes (158,853 in
+                            them), on 392 of 1,958 windows
+levels                      the tile's report (tile_signoff_4) says PASS
+==========================  ==================================================
+
+The worst hold slack, 6.9 ps at FF on a link input with its minimum input
+delay of 0, is again the least margin of the run. The mutant check drew
+other mutants than before (26 of 30 caught against 27 before); its
+survivors are listed in its report and were not worked here.
