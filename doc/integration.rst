@@ -143,8 +143,9 @@ VDD and VSS are taken from the block's M9 straps, which cover the whole block.
 The static IR drop is limited to 3% per rail from those straps down to the
 cells, shared as 2% in the top's grid and 1% inside each tile. Any drop in the
 chip's grid above the M9 straps is outside this budget. The sign-off runs
-measured 0.49% in the tile and 1.29% in the top on the workload at TT, where
-the block draws 116 mW.
+(tile_signoff_4, top_signoff_4) measured 0.41% (VDD) and 0.32% (VSS) in the
+tile and 1.47% and 1.30% in the top on the workload at TT, where the block
+draws 120 mW.
 
 Reset
 -----
