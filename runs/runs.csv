@@ -31,3 +31,4 @@ tile_signoff_4,tile,signoff,31.1,0,6.4,,0,5355,SIGNOFF PASS (recorded); 53.98% u
 top_signoff_3,top,signoff,,,,,,,whole run on top_final_2 stopped after 25 minutes (lvs and mutants had passed): the routed four-state simulation then showed scan_out unknown after reset
 top_final_3,top,final,188.5,0,6.9,0,0,829,each block chain ends on an AND gate with scan_en; top registers -0.6 ps (SS) and -7.0 ps (FF) from the block's mean; partial sign-off of 12 checks passes
 top_signoff_4,top,signoff,188.5,0,6.9,0,0,829,SIGNOFF PASS (recorded) on top_final_3; IR 1.47%; 120 mW; mutants 26/30 and 16/20; 54 min on 10 threads
+make_signoff_clean,both,signoff,188.5,0,6.4,0,0,,make signoff in a clean clone of 05a7b0f: SIGNOFF PASS on both levels with recorded figures matched; every project check passes but flat-timing (north scan loop); exit 2; 111 min
