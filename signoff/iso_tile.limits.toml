@@ -22,3 +22,7 @@ ir_drop_pct = 1.0                    # tile share of the 3% budget
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"                  # 203.04 x 50.76 um, the outline for 54% utilization
+max = 10306.4

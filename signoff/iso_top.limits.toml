@@ -50,3 +50,7 @@ max = 160
 [[goal]]
 figure = "bench_latency_spread_cycles"   # the same latency for every event
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                  # 210.816 x 882.90 um, sixteen 54% tiles at a 54.00 um pitch
+max = 186129.5
