@@ -183,10 +183,10 @@ module iso_top
   logic                    north_valid [TILES+1];
   logic [TRACK_BITS-1:0]   south_track [TILES+1];
   logic                    south_valid [TILES+1];
+  logic [7:0]              scan_up [TILES+1];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]             chain_data [TILES+1];
   logic                    chain_valid [TILES+1];
-  logic [7:0]              scan_up [TILES+1];
   logic [7:0]              scan_down [TILES+1];
 
   assign column_rst[0] = rst;
@@ -201,7 +201,12 @@ module iso_top
   assign chain_data[TILES] = '0;
   assign chain_valid[TILES] = 1'b0;
   assign scan_up[0] = scan_in;
-  assign scan_down[TILES] = scan_up[TILES];
+
+  // Tile 15 turns each chain inside itself, selected by its tile_id. A
+  // path that left tile 15 and came back into it would share its clock
+  // tree, which no timing model of the tile can carry, so its scan_dn_in
+  // is tied low and its scan_up_out left open.
+  assign scan_down[TILES] = '0;
 
   for (genvar k = 0; k < TILES; k++) begin : g_tile
     iso_tile u_tile (
