@@ -256,8 +256,9 @@ Each edge has 261 pins: 110 for the lane, 65 for the result chain, 70 for the
 two neighbour lists and 16 for scan.
 
 The top ties the open ends of the column. Tile 0's ``nbr_s_in_*`` and tile
-15's ``nbr_n_in_*`` and ``dn_in_*`` are tied to zero, tile k's ``tile_id`` to
-k, and tile 15's ``scan_up_out[i]`` to its own ``scan_dn_in[i]``.
+15's ``nbr_n_in_*``, ``dn_in_*`` and ``scan_dn_in`` are tied to zero, and tile
+k's ``tile_id`` to k. Tile 15's ``scan_up_out`` is left open, since its chains
+turn inside the tile (see Scan).
 
 Sizes
 -----
@@ -330,6 +331,13 @@ stage of the flow and the sign-off command with it, the tile to SIGNOFF PASS,
 and the last change (the RTL's own assertions armed only after a real reset)
 came from a failing gate-level run. From here on an RTL change needs a reason
 from a report, a review or a failing test, and its commit names it.
+
+One change has been made since. ``make flat-timing`` found the tile's timing
+models up to 37.9 ps (SS) and 27.3 ps (FF) more pessimistic than flat timing
+on the sixteen pins where tile 15's ``scan_up_out[i]`` was wired back to its
+own ``scan_dn_in[i]``, against a limit of 10 ps. The top now ties tile 15's
+``scan_dn_in`` low and leaves its ``scan_up_out`` open (commit a07d9fb), and
+the chains turn inside tile 15 by the selects that the scan stitching adds.
 
 Floorplan
 ---------
@@ -623,11 +631,18 @@ running north from ``scan_up_in[i]`` to ``scan_up_out[i]`` and eight running
 south from ``scan_dn_in[i]`` to ``scan_dn_out[i]``. They are stitched by
 location after the first global placement.
 
-The top closes each pair of tile chains at tile 15 and puts its own registers
-at the tail of each chain, so block chain i runs from ``scan_in[i]`` up
-through tiles 0 to 15, down through tiles 15 to 0, and then through 168 or
-169 of the top's registers and an AND gate with ``scan_en`` to
-``scan_out[i]``. The gate holds ``scan_out`` low in functional mode, where
+Each south chain starts at a select (AO22). Where ``tile_id`` is 15 it takes
+the end of the tile's own north chain i, and in every other tile it takes
+``scan_dn_in[i]``, so the chains of tile 15 turn inside the tile. The top
+ties tile 15's ``scan_dn_in`` low and leaves its ``scan_up_out`` open. No
+scan path therefore leaves a tile and enters it again. Such a path shares
+the tile's clock tree, which flat timing credits and no timing model of the
+tile can carry (run record "Project checks").
+
+The top puts its own registers at the tail of each chain, so block chain i
+runs from ``scan_in[i]`` up through tiles 0 to 15, down through tiles 15 to
+0, and then through 168 or 169 of the top's registers and an AND gate with
+``scan_en`` to ``scan_out[i]``. The gate holds ``scan_out`` low in functional mode, where
 the last flop of a chain may be a register without a reset value: without
 it, three scan outputs of the routed block were unknown for 6 to 47 cycles
 after reset in the four-state simulation. The plan put the top's

@@ -7,7 +7,8 @@
 #
 # SDFH has only QN, so each flop inverts the shifted bit. The chains, their
 # lengths and inversion are written to scan_chains.txt in the results folder,
-# and the flops in order to scan_chains_order.txt.
+# the turned chains of tile 15 with them, and the flops in order to
+# scan_chains_order.txt.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -98,10 +99,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # STITCHING
 set summary [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $summary "# chain input output flops inverted"
+puts $summary "# chain input output flops inverted tied_inputs"
 set listing [open $::env(RESULTS_DIR)/scan_chains_order.txt w]
 puts $listing "# chain position flop"
 
+set ends {}
 foreach chain $ordered {
     lassign $chain input output order
     set name [string map {scan_ "" _in "" \[ "" \] ""} $input]
@@ -143,10 +145,56 @@ foreach chain $ordered {
     [$output_buffer findITerm Y] connect $output_net
     place_near $output_buffer {*}[pin_center $output_port]
 
+    # A south chain starts from scan_dn_in in every tile but tile 15, as in
+    # tile 0.
     set length [llength $order]
-    puts $summary "$name $input $output $length [expr {$length % 2}]"
+    set condition [expr {[string match dn* $name] ? "tile_id=0" : ""}]
+    puts $summary "$name $input $output $length [expr {$length % 2}] $condition"
+    dict set ends $name [list [lindex $order 0] $head $previous $length]
     utl::info FLW 941 "Chain $name: $input to $output, $length flops."
 }
+
+# TURN AT THE NORTH END
+# In tile 15 each south chain starts from the end of its own north chain
+# instead of scan_dn_in, so that no scan path leaves the tile and comes back
+# into it. Such a path would share the tile's clock tree, which no timing
+# model of the tile can carry. Tile 15 is the only tile_id with all four
+# bits high.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set decode [odb::dbInst_create $block [$db findMaster $::env(SCAN_TURN_DECODE)] scan_turn_decode]
+foreach pin {A B C D} bit {0 1 2 3} {
+    [$decode findITerm $pin] connect [[$block findBTerm "tile_id\[$bit\]"] getNet]
+}
+set turn [odb::dbNet_create $block scan_turn]
+[$decode findITerm Y] connect $turn
+place_near $decode $center_x [$core yMax]
+
+set inverter [odb::dbInst_create $block [$db findMaster $::env(SCAN_TURN_INVERTER)] scan_turn_inverter]
+set pass [odb::dbNet_create $block scan_pass]
+[$inverter findITerm A] connect $turn
+[$inverter findITerm Y] connect $pass
+place_near $inverter $center_x [$core yMax]
+
+set select_master [$db findMaster $::env(SCAN_TURN_SELECT)]
+for {set i 0} {$i < 8} {incr i} {
+    lassign [dict get $ends dn$i] first head
+    lassign [dict get $ends up$i] up_first up_head tail up_length
+    set select [odb::dbInst_create $block $select_master "scan_turn_$i"]
+    set start [odb::dbNet_create $block "scan_dn${i}_start"]
+    [$first findITerm SI] disconnect
+    [$first findITerm SI] connect $start
+    [$select findITerm A1] connect $head
+    [$select findITerm A2] connect $pass
+    [$select findITerm B1] connect $tail
+    [$select findITerm B2] connect $turn
+    [$select findITerm Y] connect $start
+    place_near $select {*}[inst_center $first]
+
+    set length [expr {$up_length + [lindex [dict get $ends dn$i] 3]}]
+    puts $summary "up${i}dn$i scan_up_in\[$i\] scan_dn_out\[$i\] $length [expr {$length % 2}] tile_id=15"
+}
+utl::info FLW 943 "Turned the eight south chains onto the north chains' ends when tile_id is 15."
+
 close $summary
 close $listing
 global_connect

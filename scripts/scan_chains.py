@@ -7,8 +7,18 @@ from collections import deque
 NONINVERTING = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 # The AND gates with scan_en at the block's scan outputs, which the layout
-# names so; a chain passes their A input unchanged while scan_en is high.
+# names so; a chain passes either input unchanged while scan_en is high,
+# since timing repair may swap the two.
 OUTPUT_GATE = "scan_out_gate_"
+# The selects at the head of each south chain of a tile (AO22), which pass
+# A1 where A2 is high and B1 where B2 is high. Their selects are decided by
+# the tile's tie inputs (tile_id), evaluated for each tile instance.
+TURN_SELECT = re.compile(r"^scan_turn_\d+$")  # a select that is not constant passes nothing
+SELECTS = {"A1": "A2", "B1": "B2"}
+TIES = {"TIEHI": "1", "TIELO": "0"}
+GATES = [(re.compile(r"^(BUF|HB)"), lambda v: v[0]), (re.compile(r"^INV"), lambda v: not v[0]),
+         (re.compile(r"^AND\d"), all), (re.compile(r"^NAND\d"), lambda v: not all(v)),
+         (re.compile(r"^OR\d"), any), (re.compile(r"^NOR\d"), lambda v: not any(v))]
 
 
 # NETLIST
@@ -50,14 +60,72 @@ def normalize(net):
     return net[1:].strip() if net.startswith("\\") else net
 
 
-class Graph:
-    """Scan edges of one module: net to net through SI, buffers and inverters."""
+# CONSTANTS
+def drivers(module):
+    """The cell and connections that drive each net of a module through Y."""
+    if "drivers" in module:
+        return module["drivers"]
+    found = module["drivers"] = {}
+    for cell, instance, connections in module["instances"]:
+        for pin in ("Y", "H", "L"):
+            if pin in connections:
+                found[normalize(connections[pin])] = (cell, connections)
+    return found
 
-    def __init__(self, modules, name):
+
+def value(module, driven, net, constants, depth=0):
+    """The constant value of a net from tie cells, literals, the constant
+    inputs given and simple gates, or None where it is not constant."""
+    net = normalize(net)
+    if net in constants:
+        return constants[net]
+    literal = re.fullmatch(r"\d*'[bh]([01])", net)
+    if literal:
+        return literal.group(1) == "1"
+    if net not in driven or depth > 32:
+        return None
+    cell, connections = driven[net]
+    for prefix, level in TIES.items():
+        if cell.startswith(prefix):
+            return level == "1"
+    for pattern, function in GATES:
+        if pattern.match(cell):
+            inputs = [value(module, driven, connections[pin], constants, depth + 1)
+                      for pin in sorted(connections) if pin not in ("Y", "VDD", "VSS")]
+            if None in inputs or not inputs:
+                return None
+            return bool(function(inputs))
+    return None
+
+
+def open_selects(modules, name, constants):
+    """The data pins of the module's turn selects that its constant inputs
+    open, as (instance, pin) pairs."""
+    driven = drivers(modules[name])
+    opened = []
+    for cell, instance, connections in modules[name]["instances"]:
+        if TURN_SELECT.match(normalize(instance)):
+            for pin, select in SELECTS.items():
+                if value(modules[name], driven, connections.get(select, ""), constants):
+                    opened.append((normalize(instance), pin))
+    return tuple(sorted(opened))
+
+
+class Graph:
+    """Scan edges of one module: net to net through SI, buffers and inverters,
+    and through the turn select pins that are open."""
+
+    def __init__(self, modules, name, opened):
         self.modules = modules
         self.name = name
         self.loads = {}
         for cell, instance, connections in modules[name]["instances"]:
+            if TURN_SELECT.match(normalize(instance)):
+                for pin in SELECTS:
+                    if (normalize(instance), pin) in opened:
+                        self.loads.setdefault(normalize(connections[pin]), []).append(
+                            ("cell", cell, instance, connections, pin))
+                continue
             for pin, net in connections.items():
                 if cell in modules:
                     direction, high = modules[cell]["ports"].get(pin, ("input", None))
@@ -66,8 +134,8 @@ class Graph:
                     for index, bit in enumerate(bits(net, high)):
                         port = pin if high is None else f"{pin}[{index}]"
                         self.loads.setdefault(normalize(bit), []).append(("block", cell, instance, connections, port))
-                elif pin == "SI" or (pin == "A" and (NONINVERTING.match(cell) or INVERTING.match(cell)
-                                                     or normalize(instance).startswith(OUTPUT_GATE))):
+                elif (pin == "SI" or (pin == "A" and (NONINVERTING.match(cell) or INVERTING.match(cell)))
+                      or (pin in ("A", "B") and normalize(instance).startswith(OUTPUT_GATE))):
                     self.loads.setdefault(normalize(net), []).append(("cell", cell, instance, connections, pin))
 
 
@@ -81,16 +149,34 @@ def output_net(modules, cell, connections, port):
     return normalize(bits(connections[base], high)[index])
 
 
-def reach(modules, graphs, known, module, start):
+def instance_constants(modules, parent, driven, cell, connections):
+    """Input port bits of a block instance that the parent ties."""
+    constants = {}
+    for port, (direction, high) in modules[cell]["ports"].items():
+        if direction != "input" or port not in connections:
+            continue
+        for index, bit in enumerate(bits(connections[port], high)):
+            level = value(parent, driven, bit, {})
+            if level is not None:
+                constants[port if high is None else f"{port}[{index}]"] = level
+    return constants
+
+
+def reach(modules, graphs, known, module, start, constants=None):
     """Output ports of module that scan edges reach from net start, each
     with the flops and inversions on the way."""
-    if (module, start) in known:
-        return known[(module, start)]
-    graph = graphs.setdefault(module, Graph(modules, module))
+    opened = open_selects(modules, module, constants or {})
+    key = (module, start, opened)
+    if key in known:
+        return known[key]
+    if key[::2] not in graphs:
+        graphs[key[::2]] = Graph(modules, module, opened)
+    graph = graphs[key[::2]]
     outputs = {port for port, (direction, _) in expand_ports(modules[module]) if direction == "output"}
     found = {}
     queue = deque([(normalize(start), 0, 0)])
     seen = set()
+    driven = drivers(modules[module])
     while queue:
         net, flops, inversions = queue.popleft()
         if net in seen:
@@ -100,10 +186,11 @@ def reach(modules, graphs, known, module, start):
             found.setdefault(net, (flops, inversions))
         for kind, cell, instance, connections, pin in graph.loads.get(net, []):
             if kind == "block":
-                for port, (inner_flops, inner_inversions) in reach(modules, graphs, known, cell, pin).items():
-                    driven = output_net(modules, cell, connections, port)
-                    if driven:
-                        queue.append((driven, flops + inner_flops, inversions + inner_inversions))
+                inner = instance_constants(modules, modules[module], driven, cell, connections)
+                for port, (inner_flops, inner_inversions) in reach(modules, graphs, known, cell, pin, inner).items():
+                    port_net = output_net(modules, cell, connections, port)
+                    if port_net:
+                        queue.append((port_net, flops + inner_flops, inversions + inner_inversions))
             elif pin == "SI":
                 out = connections.get("QN") or connections.get("Q")
                 if out:
@@ -112,7 +199,7 @@ def reach(modules, graphs, known, module, start):
                 out = connections.get("Y")
                 if out:
                     queue.append((normalize(out), flops, inversions + bool(INVERTING.match(cell))))
-    known[(module, start)] = found
+    known[key] = found
     return found
 
 
@@ -127,13 +214,26 @@ def expand_ports(module):
 
 # STITCHING RECORD
 def read_record(path):
+    """Chains of the tile as stitched, each with the tie inputs under which
+    it runs (such as tile_id=15 for the turned chains)."""
     record = {}
     with open(path) as source:
         for line in source:
             words = line.split()
             if words and not words[0].startswith("#"):
-                record[(words[1], words[2])] = (int(words[3]), int(words[4]))
+                condition = dict(word.split("=") for word in words[5:])
+                record[(words[1], words[2])] = (int(words[3]), int(words[4]), condition)
     return record
+
+
+def port_constants(modules, tile, condition):
+    """A condition such as tile_id=15 as the bit values of the tile's ports."""
+    constants = {}
+    for port, number in condition.items():
+        direction, high = modules[tile]["ports"][port]
+        for index in range(high + 1):
+            constants[f"{port}[{index}]"] = bool(int(number) >> index & 1)
+    return constants
 
 
 def main():
@@ -163,8 +263,13 @@ def main():
         except (OSError, IndexError, ValueError) as error:
             print(f"SCAN CHAINS FAIL: cannot read {options.record}: {error}")
             return 1
-        for (start, end), (length, inverted) in sorted(record.items()):
-            found = reach(modules, graphs, known, options.tile, start).get(end)
+        for (start, end), (length, inverted, condition) in sorted(record.items()):
+            try:
+                constants = port_constants(modules, options.tile, condition)
+            except (KeyError, ValueError, TypeError) as error:
+                print(f"SCAN CHAINS FAIL: cannot read the condition {condition} of {start}: {error}")
+                return 1
+            found = reach(modules, graphs, known, options.tile, start, constants).get(end)
             traced = (found[0], found[1] % 2) if found else None
             ok = traced == (length, inverted)
             misses += not ok

@@ -62,6 +62,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_BAND_HEIGHT = 2.16
+export SCAN_TURN_DECODE = AND4x1_ASAP7_75t_L
+export SCAN_TURN_INVERTER = INVx1_ASAP7_75t_L
+export SCAN_TURN_SELECT = AO22x1_ASAP7_75t_L
 
 # POWER GRID
 # M1 and M2 follow the rails, M5 straps carry the supply pins. The straps'
