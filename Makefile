@@ -290,19 +290,22 @@ clock-report:
 	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF) || status=1; \
 	exit $$status
 
-# At each corner the top on the tile's Liberty model first, then the whole
-# block flat, which compares.
-flat_timing = $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_model.log,$(call flat_inputs,$(1)) \
-    VIEW=model TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB_$(1)) SDC=constraints/iso_top.sdc SDC_MODE=func \
-    SLACKS=$(CHECKS_DIR)/flat/$(1)_model.tsv) \
-  && $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_flat.log,$(call flat_inputs,$(1)) \
-    VIEW=flat SDC=constraints/iso_top.sdc SDC_MODE=func SLACKS=$(CHECKS_DIR)/flat/$(1)_model.tsv \
-    WORK_DIR=$(CHECKS_DIR)/flat/$(1))
+# At each corner and in each mode the top on the tile's Liberty model first,
+# then the whole block flat, which compares.
+# $(call flat_timing,CORNER,MODE)
+flat_timing = $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_$(2)_model.log,$(call flat_inputs,$(1)) \
+    VIEW=model TILE_LEF=$(CHECK_TILE_LEF) TILE_LIB=$(CHECK_TILE_LIB_$(1)) SDC=constraints/iso_top.sdc SDC_MODE=$(2) \
+    SLACKS=$(CHECKS_DIR)/flat/$(1)_$(2)_model.tsv) \
+  && $(call timer,scripts/flat_vs_model.tcl,$(CHECKS_DIR)/flat/$(1)_$(2)_flat.log,$(call flat_inputs,$(1)) \
+    VIEW=flat SDC=constraints/iso_top.sdc SDC_MODE=$(2) SLACKS=$(CHECKS_DIR)/flat/$(1)_$(2)_model.tsv \
+    WORK_DIR=$(CHECKS_DIR)/flat/$(1)_$(2))
 
 flat-timing:
 	status=0; \
-	$(call flat_timing,SS) || status=1; \
-	$(call flat_timing,FF) || status=1; \
+	$(call flat_timing,SS,func) || status=1; \
+	$(call flat_timing,FF,func) || status=1; \
+	$(call flat_timing,SS,shift) || status=1; \
+	$(call flat_timing,FF,shift) || status=1; \
 	exit $$status
 
 # The chains are traced through the block's netlist, and the tile's against

@@ -1,4 +1,5 @@
 set corner $::env(CORNER)
+set mode $::env(SDC_MODE)
 set view $::env(VIEW)                     ;# model, then flat
 set limit 10.0                            ;# ps between the two views
 
@@ -29,7 +30,7 @@ if {![llength $tiles]} {
 }
 
 # CONSTRAINTS
-# The functional mode, with the clock tree built.
+# The mode that SDC_MODE names, with the clock tree built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -59,7 +60,7 @@ if {$view eq "model"} {
         puts $sink "$key\t[join $pair \t]"
     }
     close $sink
-    puts "model at $corner: [dict size $slacks] tile pins of [llength $tiles] tiles written to $::env(SLACKS)"
+    puts "model at $corner in $mode mode: [dict size $slacks] tile pins of [llength $tiles] tiles written to $::env(SLACKS)"
     exit 0
 }
 
@@ -77,7 +78,7 @@ proc timed {slack} {
 }
 
 set misses {}
-puts "flat against model at $corner, slacks in ps, limit $limit"
+puts "flat against model at $corner in $mode mode, slacks in ps, limit $limit"
 foreach tile $tiles {
     set name [dict get $tile_names $tile]
     set compared 0
@@ -125,7 +126,7 @@ foreach miss [lrange $misses 0 19] {
     puts "  $miss"
 }
 if {[llength $misses]} {
-    puts "FLAT TIMING FAIL at $corner: [llength $misses] misses"
+    puts "FLAT TIMING FAIL at $corner in $mode mode: [llength $misses] misses"
     exit 1
 }
-puts "FLAT TIMING PASS at $corner"
+puts "FLAT TIMING PASS at $corner in $mode mode"
