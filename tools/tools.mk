@@ -6,6 +6,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 THREADS ?= 8
 
+# Every layout step runs at this thread count, whatever THREADS is, since
+# a layout is only known to repeat exactly at the thread count that built it.
+LAYOUT_THREADS := 8
+
 SYNTHESIZER := gatesyn
 PLACE_AND_ROUTE := /usr/local/bin/laypnr
 PICTURE := openroad
@@ -50,7 +54,7 @@ cp $(4) $(call flow_results,$(2),$(3))/1_2_yosys.v
 cp $(5) $(call flow_results,$(2),$(3))/1_2_yosys.sdc
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) \
-  OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(LAYOUT_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(4)) PROJECT_DIR=$(CURDIR) \
   -o $(call flow_results,$(2),$(3))/1_2_yosys.v \
   -o $(call flow_results,$(2),$(3))/1_2_yosys.sdc \
@@ -61,7 +65,7 @@ endef
 # $(call write_def,ODB,DEF,LEFS...)
 define write_def
 echo 'read_db $(1); write_def $(2)' > $(2).tcl
-$(PLACE_AND_ROUTE) -exit -no_splash $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+$(PLACE_AND_ROUTE) -exit -no_splash -threads $(LAYOUT_THREADS) $(2).tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
 # CHECKS
