@@ -356,7 +356,7 @@ test: cases-check
 # Every level rebuilt to GDS and its views, the sign-off command on the tile
 # and then on the top, and the project's own checks. Each step runs even when
 # one before it failed, and the target fails if any did.
-.PHONY: signoff handoff top-abstract
+.PHONY: signoff handoff handoff-sdc handoff-check top-abstract
 SIGNOFF_DIR := build/signoff
 
 signoff: tile-final tile-views top-final
@@ -375,13 +375,16 @@ signoff: tile-final tile-views top-final
 # parasitics and slack checks alone, run on each level in a folder of its
 # own, so that the target needs no whole sign-off run: the netlist written
 # from the layout, the extracted parasitics, and the constraints as the
-# command applied them in each mode and at each corner, in ns, with the port
-# budgets' reference pins resolved.
+# command applied them in each mode and at each corner, with the port
+# budgets' reference pins resolved. The views are checked before the target
+# ends.
 HANDOFF_DIR := build/handoff
+HANDOFF_LOGS = $(CHECKS_DIR)/$(notdir $(HANDOFF_DIR))
 TOP_LEF := $(TOP_RESULTS)/iso_top.lef
 handoff_run = $(SIGNOFF_DIR)/$(1).handoff
-handoff_sdc = $(foreach mode,func shift,$(foreach corner,SS TT FF,\
-  cp $(call handoff_run,$(1))/timing/$(mode)/$(corner)/effective.sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc$(newline)))
+handoff_modes := func shift
+view_lib = $(firstword $(subst :, ,$(1)))
+view_corner = $(lastword $(subst :, ,$(1)))
 
 top-abstract: $(TOP_LEF)
 
@@ -398,10 +401,67 @@ handoff: tile-views top-abstract
 	  $(TILE_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
 	cp $(call handoff_run,iso_tile)/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
 	cp $(call handoff_run,iso_tile)/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
-	$(call handoff_sdc,iso_tile)
 	cp $(TOP_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
 	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
 	cp $(call handoff_run,iso_top)/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
 	cp $(call handoff_run,iso_top)/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
-	$(call handoff_sdc,iso_top)
+	$(MAKE) --no-print-directory handoff-sdc handoff-check
 	ls -l $(HANDOFF_DIR)/*
+
+# Design of a level at a corner for the router's timer: the released
+# netlist on the kit's Liberty, and the top with the released tile views.
+# $(call level_inputs,LEVEL,LIB:CORNER)
+level_inputs = TOP=$(1) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  LEFS="$(TIMING_LEFS)$(if $(filter iso_top,$(1)), $(HANDOFF_DIR)/iso_tile/iso_tile.lef)" \
+  LIBS="$(call corner_libs,$(call view_corner,$(2)))$(if $(filter iso_top,$(1)), \
+    $(HANDOFF_DIR)/iso_tile/iso_tile_$(call view_lib,$(2)).lib)"
+handoff_sdc = $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(call view_corner,$(3)).sdc
+handoff_log = $(HANDOFF_LOGS)/$(4)_$(1)_$(2)_$(call view_corner,$(3))
+
+# Periods in ps, as constraints/ gives them for each mode. The check reads
+# them back to prove the file's units.
+mode_period_func := 1000
+mode_period_shift := 10000
+
+# The sign-off command writes the constraints it applied in ns and fF,
+# without a statement of units, and they would be read in ps with the kit's
+# Liberty. Each file is written again in the kit's units with a set_units
+# line, and the log of writing is held to the same rules as the check.
+# $(call write_standalone_sdc,LEVEL,MODE,LIB:CORNER)
+define write_standalone_sdc
+$(call timer,scripts/standalone_sdc.tcl,$(call handoff_log,$(1),$(2),$(3),write).log,$(call level_inputs,$(1),$(3)) \
+  SOURCE_SDC=$(call handoff_run,$(1))/timing/$(2)/$(call view_corner,$(3))/effective.sdc \
+  SOURCE_TIME_UNIT=ns SOURCE_CAP_UNIT=fF SDC=$(call handoff_sdc,$(1),$(2),$(3)))
+$(PYTHON) scripts/check_sdc.py --written --log $(call handoff_log,$(1),$(2),$(3),write).log \
+  --source $(call handoff_run,$(1))/timing/$(2)/$(call view_corner,$(3))/effective.sdc \
+  --accepted tools/timer_lines.txt --period clk=$(mode_period_$(2)) $(call handoff_sdc,$(1),$(2),$(3))
+
+endef
+
+handoff-sdc:
+	$(foreach level,iso_tile iso_top,$(foreach mode,$(handoff_modes),$(foreach pair,$(view_corners),\
+	  $(call write_standalone_sdc,$(level),$(mode),$(pair)))))
+
+# HAND-OFF CHECKS
+# Each released view against the layout or netlist it stands for. Every
+# check runs before the verdict. The routed DEFs are those of CHECK_TILE_DEF
+# and CHECK_TOP_DEF.
+# $(call check_sdc,LEVEL,MODE,LIB:CORNER)
+check_sdc = { $(call timer,scripts/sdc_timer.tcl,$(call handoff_log,$(1),$(2),$(3),check).log,$(call level_inputs,$(1),$(3)) \
+    SDC=$(call handoff_sdc,$(1),$(2),$(3)) REPORT=$(call handoff_log,$(1),$(2),$(3),check).setup) || status=1; \
+  $(PYTHON) scripts/check_sdc.py --log $(call handoff_log,$(1),$(2),$(3),check).log --accepted tools/timer_lines.txt \
+    --period clk=$(mode_period_$(2)) $(call handoff_sdc,$(1),$(2),$(3)) || status=1; };
+
+handoff-check:
+	@status=0; \
+	$(PYTHON) scripts/check_lef.py iso_tile $(HANDOFF_DIR)/iso_tile/iso_tile.lef $(CHECK_TILE_DEF) || status=1; \
+	$(PYTHON) scripts/check_lef.py iso_top $(HANDOFF_DIR)/iso_top/iso_top.lef $(CHECK_TOP_DEF) || status=1; \
+	$(PYTHON) scripts/pin_match.py $(HANDOFF_DIR)/iso_tile/iso_tile.lef $(CHECK_TOP_DEF) || status=1; \
+	$(PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/iso_tile/iso_tile.v --top iso_tile \
+	  $(foreach pair,$(view_corners),--corner $(call view_corner,$(pair)) \
+	    $(HANDOFF_DIR)/iso_tile/iso_tile_$(call view_lib,$(pair)).lib $(call corner_libs,$(call view_corner,$(pair)))) \
+	  || status=1; \
+	$(foreach level,iso_tile iso_top,$(foreach mode,$(handoff_modes),$(foreach pair,$(view_corners),\
+	  $(call check_sdc,$(level),$(mode),$(pair))))) \
+	if [ $$status -eq 0 ]; then echo "HAND-OFF CHECK PASS"; else echo "HAND-OFF CHECK FAIL"; fi; \
+	exit $$status
