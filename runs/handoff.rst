@@ -33,3 +33,169 @@ level are equal, since the kit has one set of extraction rules. The
 block's LEF is an abstract of the routed block; the block has no timing
 model of its own, and the chip times it from its netlist and parasitics
 with the tile's Liberty models (integration notes, Views).
+
+Checks of the views (run handoff_check_1)
+-----------------------------------------
+
+``make handoff`` now ends with ``make handoff-check``, which holds every
+released LEF, Liberty model and SDC to the layout or netlist it stands for
+and fails the target on a miss. Run handoff_check_1 ran it on the last
+full pass, without a new layout. The tile's LEF and Liberty were those
+that run top_signoff_4 read, the netlists, parasitics and applied
+constraints those of runs tile_signoff_4 and top_signoff_4, and the routed
+DEFs were the block's final DEF of top_final_3 and the DEF that
+tile_signoff_4 exported from the tile's final DEF (the flow's own copy had
+been cleared by a later placement). The block had no LEF in that build, so
+it was written from the routed block of top_final_3 with the router's
+abstract writer, as ``make top-abstract`` does. The command was::
+
+    make handoff-sdc handoff-check HANDOFF_DIR=build/handoff_last \
+      CHECK_TILE_DEF=... CHECK_TOP_DEF=...
+
+Every check passed. The release will be checked again by ``make handoff``
+itself, and its figures replace these.
+
+Constraints in ns without units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraint files that ``make handoff`` copied were not standalone. The
+sign-off command writes the constraints it applied in ns and fF, and the
+file states no unit. Read with the kit's Liberty, whose time unit is 1 ps,
+the tile's functional file gave a 1 ps clock:
+
+.. code-block:: text
+
+   period 1.000000
+   worst slack max -936.36
+
+They held no command, procedure or path of the sign-off installation, and
+every port delay already named its reference register. ``make
+handoff-sdc`` now reads each applied file in ns and fF in the router's
+timer on the released netlist, and writes it again in ps and fF, headed by
+``set sdc_version 2.1`` and ``set_units -time ps -capacitance fF``. A file
+that loses a command on the way, or whose writing logs a line that is not
+expected, fails the target. On the tile's SS and FF parasitics, in a plain
+timer session with the kit's Liberty:
+
+============================== =================== ===================
+Tile, functional mode          Applied file (ns)   Hand-off file (ps)
+============================== =================== ===================
+Clock period as read           1 ps                1000 ps
+Worst setup slack, SS          -936.36 ps          +27.91 ps
+Worst hold slack, FF           +14.36 ps           +6.37 ps
+============================== =================== ===================
+
+Sign-off gave +31.1 ps and +6.4 ps (tile_signoff_4). The 3.2 ps of setup
+was not traced. The sign-off command reads its own copies of the kit's
+sequential Liberty, which the plain session does not.
+
+LEF
+~~~
+
+``scripts/check_lef.py`` compares every pin of the released LEF with the
+level's routed DEF: name, direction, use, and every shape with its layer,
+in DEF units after the pin's placement and orientation. A pin of the DEF
+that the LEF lacks fails, as does an outline other than the die area. The
+pin match (``scripts/pin_match.py``) then runs on the released tile LEF
+against the block's DEF.
+
+========= ========== =========== ======== ====================== =======
+Level     LEF pins   DEF pins    Shapes   Outline (um)           Verdict
+========= ========== =========== ======== ====================== =======
+iso_tile  530        530         602      203.04 x 50.76         pass
+iso_top   218        218         226      210.816 x 882.90       pass
+========= ========== =========== ======== ====================== =======
+
+The pin match passed on all 261 pin pairs and the 15 hops. The obstructions
+of the LEF, its antenna figures and the GDS were not compared with the
+layout.
+
+Liberty
+~~~~~~~
+
+``scripts/check_liberty.py`` reads the header of every kit library of a
+corner that the design uses (AO, INVBUF, OA, SIMPLE and SEQ at LVT, SLVT
+and RVT), requires them to agree, and holds the tile's model of that
+corner to them. The pins and buses of the model must equal the ports of
+the released tile netlist in name, direction and bit range.
+
+====== ========= ======== ============= ============================== =======
+Corner Process   Voltage  Temperature   Pins against netlist ports     Verdict
+====== ========= ======== ============= ============================== =======
+SS     1.0       0.63 V   100 C         29 of 29 (10 pins, 19 buses)   pass
+TT     1.0       0.70 V   25 C          29 of 29                       pass
+FF     1.0       0.77 V   0 C           29 of 29                       pass
+====== ========= ======== ============= ============================== =======
+
+The units are the same in the three models: 1 ps, 1 fF, 1 V, 1 mA,
+1 kohm and 1 pW, with time and capacitance as in the kit. The models carry
+no ``operating_conditions`` group, so the corner is judged from
+``nom_process``, ``nom_voltage``, ``nom_temperature`` and the VDD
+``voltage_map``. The timing arcs are not judged here; flat timing compares
+them with the routed tile.
+
+SDC
+~~~
+
+``scripts/check_sdc.py`` parses each file as Tcl and allows only SDC
+commands, object queries inside brackets, ``set sdc_version`` and a
+``set_units`` line that states time and capacitance. A variable, a path
+under ``/opt`` (comments included) or any other file path fails. Each file
+is then read by the router's timer (``scripts/sdc_timer.tcl``) on the
+released netlist of its level, with the kit's Liberty of its corner and, at
+the top, the tile's LEF and model of that corner. Every line of the log
+must be the timer's own banner or file notes (``tools/timer_lines.txt``)
+or a line of the script, so an object that is not found, a unit that
+differs or any other warning fails. The clock period is read back and
+must be 1000 ps (func) or 10000 ps (shift). The endpoints were judged by
+``check_setup -verbose``, which runs every one of its checks (unclocked
+registers, ports without delays, unconstrained endpoints, loops,
+generated clocks, gating) and must report nothing.
+
+All twelve files passed: 1,592 commands in each tile file and 656 in each
+block file. At the top, ``check_setup`` always prints two notes on the
+tile's model, which are accepted by number: 90 tile pins that may switch
+as one, which a model cannot know, and 215 tile pins tied to a constant
+(tile 0's south neighbour inputs among them). They concern the model, not the constraints, and flat
+timing measures what they warn of. The files were read by this timer only.
+
+Failing on bad input
+~~~~~~~~~~~~~~~~~~~~
+
+A copy of the checked views was broken in seven places and
+``make handoff-check`` run on it again, and a copy of the applied
+constraints with one break was given to ``make handoff-sdc``. Both failed,
+with each break found by the check meant for it:
+
+========================================== ========================================
+Break                                      Found by
+========================================== ========================================
+tile LEF: ``up_out_obj0[5]`` moved one     LEF check (shape unlike the DEF's); pin
+track (0.144 um)                           match (the pin pair and all 15 hops)
+block LEF: ``link1_valid`` removed         LEF check (in the DEF, not in the LEF)
+SS model: ``scan_en`` renamed              Liberty check (port without pin, pin
+``scan_enable``                            without port); the top's SDC checks at
+                                           SS (LEF and Liberty pins differ)
+TT model: 0.63 V in ``nom_voltage`` and    Liberty check (the kit's TT gives 0.7)
+VDD
+tile func SS SDC: port ``dn_in_datum[0]``  SDC check (object not found, input
+                                           without delay, unconstrained endpoint)
+block shift FF SDC: a ``source`` line of   SDC check (path under /opt, unknown
+the sign-off's SDC procedures under /opt   command ``source``), although the timer
+                                           read the file cleanly
+tile shift TT SDC: the applied file in ns  SDC check (no ``set_units``, period
+                                           10 ps)
+applied tile func FF file: ``up_in_rst``   ``make handoff-sdc`` (object not found,
+renamed ``up_in_reset``                    266 of 267 driving cells and 530 of 532
+                                           input delays written)
+========================================== ========================================
+
+Not checked
+~~~~~~~~~~~
+
+- The GDS and SPEF files, and the block's netlist against its LEF.
+- The LEF obstructions and antenna figures, and the Liberty timing arcs
+  (flat timing covers the arcs).
+- The SDC files in any timer but the router's.
+- ``make handoff`` as a whole, which needs the flow's databases. The
+  layout steps now run at ``LAYOUT_THREADS`` = 8 whatever ``THREADS`` is.
