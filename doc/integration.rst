@@ -223,7 +223,7 @@ tile-boundary path at SS and FF.
      - the same
      - built
    * - SDC
-     - ``func`` and ``shift``, each at SS, TT and FF, in ns
+     - ``func`` and ``shift``, each at SS, TT and FF, in ps and fF
      - the same
      - built
 
@@ -233,6 +233,17 @@ and the installed tools, in about 9 minutes on 8 threads, under
 constraints are those that the sign-off command applied, with each port
 delay's reference pin resolved to a register at the mean arrival, so they
 can be read without our sign-off set-up.
+
+The constraint files stand alone. Each states its units
+(``set_units -time ps -capacitance fF``, those of the kit's Liberty) and
+holds only SDC commands and object queries, with no variable, sourced file
+or procedure of our set-up. ``make handoff`` checks this on every file and
+reads each in the router's timer on the released netlist with the kit's
+Liberty of its corner (at the top also the tile's LEF and model), where it
+must match every object, give back the 1000 ps (func) or 10000 ps (shift)
+period and leave no endpoint unconstrained. All twelve passed on the last
+pass (run handoff_check_1, run record "Hand-off views from a clean
+checkout").
 
 Both levels give SIGNOFF PASS. The block is not signed off as a whole,
 because the tile's models read up to 37.9 ps less slack than flat timing on
