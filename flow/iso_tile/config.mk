@@ -111,12 +111,16 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 # gates took 10 ps off the latest flops, and a tree of inverters, which
 # gives the builder stages of half a buffer, 6 ps more (181 to 196 ps,
 # runs/tile_clock_tree.rst). Delay cells at the root make up what the tree
-# alone lacks, should it come out below the aim.
+# alone lacks, should it come out below the aim. A skew limit of 25 ps left
+# the builder no room beside the 58 ps it keeps back for routing (CTS-0911),
+# and once the scan selects had moved a few cells it balanced the tree with
+# two more trunk stages, 196 ps mean at SS against 182 ps with a limit of
+# 40 ps (the skew itself 12 and 15 ps).
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CLOCK_GATE_SINKS = 16
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL} \
-  -root_buf INVx13_ASAP7_75t_SL -max_skew 25 -max_slew 60
+  -root_buf INVx13_ASAP7_75t_SL -max_skew 40 -max_slew 60
 export CLOCK_INSERTION_MIN = 150
 export CLOCK_INSERTION_MAX = 190
 export CLOCK_INSERTION_AIM = 170
