@@ -257,7 +257,7 @@ xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 # Targets of the specification that the sign-off command does not measure,
 # on the routed layouts: the final DEFs, the routed tile's views, and the
 # netlists and parasitics that a whole sign-off run leaves for each level.
-.PHONY: pin-match vt-mix clock-report flat-timing scan-sim
+.PHONY: pin-match vt-mix clock-report flat-timing scan-sim worst-paths
 CHECK_TILE_DEF ?= $(TILE_FINAL)
 CHECK_TOP_DEF ?= $(TOP_FINAL)
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
@@ -289,6 +289,13 @@ clock-report:
 	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/SS.log,$(call flat_inputs,SS) WORK_DIR=$(CHECKS_DIR)/clock/SS) || status=1; \
 	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF) || status=1; \
 	exit $$status
+
+# The tile's worst register-to-register setup paths by unit, at SS in the
+# functional mode, from sign-off's netlist and parasitics.
+worst-paths:
+	$(call timer,scripts/worst_paths.tcl,$(CHECKS_DIR)/worst_paths/SS.log,LEFS="$(TIMING_LEFS)" \
+	  LIBS="$(call corner_libs,SS)" NETLIST=$(CHECK_TILE_NETLIST) SPEF=$(call CHECK_TILE_SPEF,SS) \
+	  SDC=constraints/iso_tile.sdc SDC_MODE=func TOP=iso_tile)
 
 # At each corner the top on the tile's Liberty model first, then the whole
 # block flat, which compares.
