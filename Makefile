@@ -326,20 +326,23 @@ clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*
 
 # PICTURES
-CELL_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(CELL_LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
+# Placed cells coloured by unit, without fill, wires or supply grid. The
+# block's picture has the tile's cells in every tile and its south end,
+# 182 um up to the channel above tile 2, enlarged beside it. The DEFs may
+# be named on the command line, such as those of an earlier run.
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+PICTURE_TILE_DEF ?= $(TILE_FINAL)
+PICTURE_TOP_DEF ?= $(TOP_FINAL)
+PICTURE_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
 
 picture: $(TILE_PLACED)
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_PLACED) IMAGE=build/tile_place.png \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_place.png.log 2>&1
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) --height 220 $(TILE_PLACED) build/tile_place.png
 
-# The routed tile and block, as doc/images holds them (copied by hand).
-pictures: $(TILE_FINAL) $(TOP_FINAL)
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_FINAL) IMAGE=build/tile_final.png \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_final.png.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS) $(TILE_VIEWS)/iso_tile.lef" DEF=$(TOP_FINAL) \
-	  IMAGE=build/block_final.png RESOLUTION=1.4 \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/block_final.png.log 2>&1
+# doc/images holds copies of both.
+pictures: $(PICTURE_TILE_DEF) $(PICTURE_TOP_DEF) $(PICTURE_TILE_LEF)
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) --height 220 $(PICTURE_TILE_DEF) build/tile_final.png
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) $(PICTURE_TILE_LEF) --macro $(PICTURE_TILE_DEF) \
+	  --top-cells --zoom 182 --height 560 $(PICTURE_TOP_DEF) build/block_final.png
 
 # TESTS
 # The model's own tests, the committed cases against a fresh generation,
