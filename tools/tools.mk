@@ -8,7 +8,6 @@ THREADS ?= 8
 
 SYNTHESIZER := gatesyn
 PLACE_AND_ROUTE := /usr/local/bin/laypnr
-PICTURE := openroad
 
 # SYNTHESIS
 # Slow-corner Liberty: LVT first, since the first library gives the units
