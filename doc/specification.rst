@@ -262,21 +262,21 @@ k, and tile 15's ``scan_up_out[i]`` to its own ``scan_dn_in[i]``.
 Sizes
 -----
 
-The sizes below are planned estimates. They stand until synthesis gives cell
-counts, which the run records then carry. The window depth D
-(``WINDOW_DEPTH``) moves the size most. It is set after the first synthesis to
-bring the tile nearest 26,000 cells, within 12 to 20 and a multiple of 4.
-The first synthesis of the whole tile (slow corner, LVT first) gave 29,122
-cells at D = 12, 31,085 at D = 16 and 33,120 at D = 20, so D is 12
-(``iso_pkg::WINDOW_DEPTH``). The sorter of 16 inputs is the largest unit at
-about 11,700 cells against 8,500 planned, because its pipeline registers hold
-twelve 35-bit words at each of five stages.
+The plan sized the tile at 26,000 cells with D = 16 window stages and the
+top at 12,000. The window depth D (``WINDOW_DEPTH``) moves the size most, and
+it was set after the first synthesis to bring the tile nearest 26,000 cells,
+within 12 to 20 and a multiple of 4. The first synthesis of the whole tile
+(slow corner, LVT first) gave 29,122 cells at D = 12, 31,085 at D = 16 and
+33,120 at D = 20, so D is 12 (``iso_pkg::TILE_WINDOW_DEPTH``).
 
-We take an average of about 0.165 um2 a cell, which gives 4,300 um2 for the
+Planned area
+~~~~~~~~~~~~
+
+We took an average of about 0.165 um2 a cell, which gives 4,300 um2 for the
 tile's 26,000 cells. The last column is the height of a band across the
 planned tile width (178 um) that holds the unit at 54% utilization.
 
-.. list-table:: Tile size by unit (planned)
+.. list-table:: Tile size by unit (planned, D = 16)
    :header-rows: 1
    :widths: 52 10 10 10
 
@@ -317,10 +317,125 @@ planned tile width (178 um) that holds the unit at 54% utilization.
      - 4,300
      - 44.7
 
-The top holds about 12,000 cells (planned): the two link receivers with their
-8-deep deskew buffers, the packet decoder, the reset hold, the formatter and
-the status registers. At the same 0.165 um2 a cell that is about 1,990 um2.
-The block is then about 428,000 cells.
+Synthesized cells
+~~~~~~~~~~~~~~~~~
+
+Synthesis keeps the module of every unit of 300 gates or more, so the
+netlist gives each unit's cells. The clock gate wrappers and the reset hold
+are counted in their parents, and the inverters and buffers between the
+units and the tie cells in the level itself. The tile's counts come from the netlist
+of run synth_d12, which run tile_signoff_4 signed off. A new synthesis at
+commit a07d9fb (run synth_sizes, 3 threads) wrote the same tile netlist,
+byte for byte. The plan's figures are taken at D = 12, which removes four
+stages of 600 cells from the window chain.
+
+.. list-table:: Tile cells by unit at D = 12 (run synth_d12)
+   :header-rows: 1
+   :widths: 52 12 12 12
+
+   * - Unit
+     - Planned
+     - Synthesized
+     - Flops
+   * - capture, lane and result chain registers (``iso_capture``,
+       ``iso_lane``, ``iso_result_chain``)
+     - 3,000
+     - 2,115
+     - 896
+   * - 16-input track sorter (``iso_sort16``)
+     - 8,500
+     - 10,808
+     - 2,104
+   * - 4-input candidate sorter (``iso_sort4``)
+     - 800
+     - 1,257
+     - 300
+   * - neighbour buffers, merge and replay (``iso_exchange``,
+       ``iso_merge``)
+     - 2,500
+     - 2,491
+     - 1,108
+   * - window chain: injector (``iso_window_chain``) and 12 stages of 499
+       to 558 cells (``iso_window_stage``)
+     - 7,200
+     - 8,071
+     - 1,555
+   * - decision, result slots (``iso_decide``), configuration and control
+       (``iso_config``)
+     - 1,600
+     - 3,354
+     - 703
+   * - inverters and buffers between the units, tie cells (``iso_tile``
+       itself)
+     - 0
+     - 1,026
+     - 0
+   * - tile
+     - 23,600
+     - 29,122
+     - 6,666
+
+The tile comes out 5,500 cells over the plan at the same depth, for three
+reasons:
+
+- the 16-input sorter's pipeline holds twelve 35-bit words at each of five
+  stages (2,104 flops), which the plan did not count
+- the decision's four pT x ratio products and the configuration's shadow and
+  active copies (319 flops) take 3,354 cells against 1,600
+- the injector's 1,588 cells and the 1,026 cells between the units were not
+  in the plan, while a window stage takes about 540 cells against 600
+
+The top
+~~~~~~~
+
+The plan gave the top 12,000 cells without a breakdown by unit. The top
+holds every unit that the plan lists, and its function asks for 1,349 flops,
+most of them in the two receivers' deskew lines. Its logic around them is
+muxes, counters and compares, so synthesis gives 3,692 cells (run
+synth_top, with the tiles as black boxes, the netlist that run top_signoff_4
+signed off). We correct the planned size of the top to that figure: the
+difference from 12,000 lies in the estimate, not in a missing unit, and
+neither level was padded or trimmed toward its plan.
+
+.. list-table:: Top cells by unit (run synth_top)
+   :header-rows: 1
+   :widths: 52 14 12
+
+   * - Unit and what it holds
+     - Synthesized
+     - Flops
+   * - two link receivers (``iso_link_rx``), each an input register, an
+       8-deep deskew line of 38-bit objects (304 flops) and the frame and
+       packet state
+     - 1,518
+     - 788
+   * - event control (``iso_event_ctrl``): the lane's object registers, both
+       links' bunch crossings, slot and delay counters
+     - 625
+     - 125
+   * - packet decoder (``iso_packet_decoder``): the lane's command register
+       and the held and top commands
+     - 221
+     - 89
+   * - status registers (``iso_status``): the scratch word and six 16-bit
+       counters
+     - 455
+     - 119
+   * - output formatter (``iso_out_fmt``): the chain and output registers
+       (64 bits each), two reply entries, header state
+     - 575
+     - 221
+   * - reset hold, inverters between the units, tie cells (``iso_top``
+       itself)
+     - 298
+     - 7
+   * - top
+     - 3,692
+     - 1,349
+
+At commit a07d9fb, which ties tile 15's ``scan_dn_in`` low, the top
+synthesizes to 3,711 cells with the same 1,349 flops (run synth_sizes).
+The block holds 16 x 29,122 + 3,692 = 469,644 synthesized cells.
 
 RTL freeze
 ~~~~~~~~~~

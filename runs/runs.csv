@@ -32,3 +32,4 @@ top_signoff_3,top,signoff,,,,,,,whole run on top_final_2 stopped after 25 minute
 top_final_3,top,final,188.5,0,6.9,0,0,829,each block chain ends on an AND gate with scan_en; top registers -0.6 ps (SS) and -7.0 ps (FF) from the block's mean; partial sign-off of 12 checks passes
 top_signoff_4,top,signoff,188.5,0,6.9,0,0,829,SIGNOFF PASS (recorded) on top_final_3; IR 1.47%; 120 mW; mutants 26/30 and 16/20; 54 min on 10 threads
 make_signoff_clean,both,signoff,188.5,0,6.4,0,0,,make signoff in a clean clone of 05a7b0f: SIGNOFF PASS on both levels with recorded figures matched; every project check passes but flat-timing (north scan loop); exit 2; 111 min
+synth_sizes,both,synthesis,,,,,,4237,make synth at a07d9fb on 3 threads: tile netlist identical to synth_d12 (29122 cells); top 3711 cells besides the 16 tiles (3692 in synth_top) with tile 15's scan_dn_in tied low
