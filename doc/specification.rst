@@ -452,6 +452,10 @@ Floorplan
 Tile outline
 ~~~~~~~~~~~~
 
+Utilization is the area of the placed cells and well taps over the core
+area, as the sign-off command's placement check gives it. Fill and decap
+cells are not counted. The 54% target holds for the routed tile.
+
 The plan took 4,300 um2 of cells, which at 54% utilization needs about
 7,960 um2, or 178 x 44.5 um at four to one. The first placed tile is larger.
 Synthesis gives 4,240 um2 at D = 12, the scan swap adds 0.073 um2 to each of
@@ -466,10 +470,11 @@ tile height is a multiple of 0.54 um. The width is a multiple of 0.432 um, the
 common multiple of the 0.054 um site and the 0.048 um M5 pitch, so that pins
 and straps sit on tracks in every tile.
 
-The routed tile of the first full pass held 5,281 um2 of cells, 56.6% of
-that first core of 9,384 um2: the hold buffers of the hop inputs and scan
-hops (253 um2) and the clock gate copies (80 um2) came on top of the
-estimate. The core was therefore sized for 53% of the routed area.
+The routed tile of the first full pass held 5,281 um2 of cells, which with
+the well taps filled 56.6% of that first core of 9,384 um2: the hold
+buffers of the hop inputs and scan hops (253 um2) and the clock gate copies
+(80 um2) came on top of the estimate. The core was therefore sized for 53%
+of the routed area.
 
 - die 203.04 x 50.76 um, a ratio of 4.0 to 1
 - core 200.88 um by 184 rows (49.68 um), 9,979.7 um2, with one row pair and

@@ -36,8 +36,9 @@ Outline for 54% after routing
 -----------------------------
 
 The routed tile of the first full pass (run ``tile_signoff_3``) held
-5,281 um2 of cells in the 9,384 um2 core, 56.6%: 3,191 hold buffers
-(253 um2) and 261 clock gate copies (80 um2) came on top of the estimate.
+5,281 um2 of cells, which with the well taps filled 56.6% of the 9,384 um2
+core: 3,191 hold buffers (253 um2) and 261 clock gate copies (80 um2) came
+on top of the estimate.
 At 53% of a core of the same shape, that area asks for 9,980 um2: a die of
 203.04 x 50.76 um (470 times 0.432 um by 94 times 0.54 um, still 4.0 to 1)
 with a core of 200.88 um by 184 rows, 9,979.7 um2. The block follows at

@@ -27,19 +27,19 @@ The worst setup path runs between window stages 4 and 5
 (``entry_out_slot[0]`` to ``held_eta_distance[2]``). Other figures of
 the recorded run:
 
-==========================  ====================
+==========================  ========================
 Figure                      Value
-==========================  ====================
+==========================  ========================
 clock latency at SS (mean)  189.0 ps
 clock skew                  22.4 ps
 clock slew at TT            48.2 ps
 port register skew          9.0 ps
 placed cells                34,828
-cell area, utilization      5,280.8 um2, 56.6%
+cell area, utilization      5,280.8 um2, 56.6% with taps
 IR drop                     0.49% (3.4 mV)
 power at TT                 7.02 mW
 router markers, DRC         0, 0
-==========================  ====================
+==========================  ========================
 
 The one open check is the gate-level simulation. Every test stops at the
 first clock edge when the simulation starts from random register values
@@ -118,8 +118,9 @@ hold, shift         +27.1          +15.0          +6.4
 
 The worst setup path runs from the ``tile_id[3]`` input to the
 configuration's active bits, the worst hold path at FF from the north hop
-input into ``u_exchange``. The placement check gives 36,163 cells and a
-utilization of 53.98% (5,354.7 um2 of 9,979.7 um2), the drop is 0.41% on
+input into ``u_exchange``. The placement check gives 36,163 cells of 5,354.7 um2,
+and with the 1,112 well taps (32.4 um2) a utilization of 53.98% of the
+9,979.7 um2 core (fill and decap cells not counted), the drop is 0.41% on
 VDD and 0.32% on VSS (limit 1%), and power on the workload at TT 7.24 mW.
 The clock check reads a slew of at most 42 ps at TT and port registers
 within 6.8 ps of the mean arrival. The mutant survivors it notes (13, 27,

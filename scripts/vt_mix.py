@@ -66,6 +66,8 @@ def level_figures(label, path, macros):
     height = next(macros[m]["size"][1] for m in masters if macros[m]["class"].startswith("CORE"))
     row_area *= height
 
+    # Utilization as sign-off's placement check gives it: placed cells and
+    # well taps over the core rows, without fill and decap cells.
     counts = Counter()
     cell_area = 0.0
     tiles = 0
@@ -83,7 +85,7 @@ def level_figures(label, path, macros):
         suffix = re.search(r"_75t_([A-Z]+)$", master)
         counts[THRESHOLDS.get(suffix.group(1), "other") if suffix else "other"] += count
     return {"label": label, "counts": counts, "utilization": 100.0 * cell_area / row_area if row_area else None,
-            "tiles": tiles}
+            "cell_area": cell_area, "row_area": row_area, "tiles": tiles}
 
 
 def share(counts):
@@ -125,7 +127,8 @@ def main():
         misses.append("tiles")
 
     ok = tile["utilization"] is not None and tile["utilization"] <= TILE_UTILIZATION_MAX
-    print(f"{'ok  ' if ok else 'MISS'} tile utilization {tile['utilization'] or 0:.1f}% of the rows, "
+    print(f"{'ok  ' if ok else 'MISS'} tile utilization {tile['utilization'] or 0:.2f}% "
+          f"({tile['cell_area']:.1f} um2 of cells and taps in {tile['row_area']:.1f} um2 of rows), "
           f"at most {TILE_UTILIZATION_MAX:.0f}%")
     if not ok:
         misses.append("tile utilization")
