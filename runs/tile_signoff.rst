@@ -126,3 +126,106 @@ The clock check reads a slew of at most 42 ps at TT and port registers
 within 6.8 ps of the mean arrival. The mutant survivors it notes (13, 27,
 96, 98 and 101 of its own draw) left both bars met; they were not worked
 here.
+
+Worst paths from registers (last pass, tile_signoff_4)
+------------------------------------------------------
+
+The worst setup path of the sign-off report starts at ``tile_id[3]``, a
+strap from tie cells in the clock strip that the constraints give the full
+hop budget, so it says little about the tile's own logic. ``make
+worst-paths`` times the sign-off netlist and SS parasitics of run
+tile_signoff_4 in the functional mode, with the sign-off constraints, the
+port budgets counted from the propagated mean arrival and the clock
+propagated. It groups the paths that start at a register by the unit of
+their end register and lists the worst three of each group. The worst of
+each group, in order of slack:
+
+.. list-table:: Worst setup path of each group at SS, functional mode
+   :header-rows: 1
+   :widths: 30 9 9 52
+
+   * - Group (end registers)
+     - Slack (ps)
+     - Cells
+     - Start and end register
+   * - window stage, second half: squares, radius compares, cone sum
+       (``entry_out_*``)
+     - +32.7
+     - 20 (4)
+     - ``g_stage[3]``'s ``held_eta_distance[1]`` to its
+       ``entry_out_sum[14]``
+   * - decision (``u_decide``)
+     - +49.0
+     - 24 (4)
+     - ``selected_ratio[27]`` to ``product[83]``
+   * - window stage, first half: differences, window and range tests
+       (``held_*``)
+     - +51.9
+     - 20 (4)
+     - ``g_stage[3]``'s ``entry_out_slot[1]`` to ``g_stage[4]``'s
+       ``held_eta_distance[3]``
+   * - 16-input sorter, compare-exchange layers (``u_sort16``)
+     - +55.4
+     - 22 (4)
+     - ``pipeline[0].stage[1].held.q[22]`` to
+       ``pipeline[1].stage[4].held.q[27]``
+   * - merge (``u_merge``)
+     - +78.2
+     - 20 (4)
+     - ``north_pointer[7]`` to ``stream_track[20]``
+   * - window chain injector (rest of ``u_window_chain``)
+     - +78.5
+     - 20 (8)
+     - ``u_sort4/sorted_cand[4]`` to ``window_count[4]``
+   * - configuration (``u_config``)
+     - +91.7
+     - 21 (4)
+     - ``u_lane/obj1_q[10]`` to ``cand_drops[6]``
+   * - 4-input sorter (``u_sort4``)
+     - +123.2
+     - 23 (4)
+     - ``u_capture/cand_slot[3].held[35]`` to ``stage[3][28]``
+   * - capture (``u_capture``)
+     - +136.4
+     - 16 (6)
+     - ``u_lane/obj0_q[15]`` to ``track_slot[6].held[29]``
+   * - result chain (``u_result_chain``)
+     - +265.0
+     - 12 (1)
+     - ``recent_tau[0]`` to ``result_index[0]``
+   * - clock gate enables
+     - +339.4
+     - 8 (5)
+     - ``u_lane/rst_q`` to ``u_config/shadow_gate.gate_1``
+   * - window stage stream registers (``stream_out_*``)
+     - +456.9
+     - 5 (5)
+     - ``u_window_chain/delay_position[54]`` to ``g_stage[0]``'s
+       ``stream_out_position[5]``
+   * - neighbour exchange (``u_exchange``)
+     - +474.4
+     - 9 (3)
+     - ``u_sort16/pipeline[4].stage[6].held.q[34]`` to ``out_valid``
+   * - for comparison: from an input port
+     - +28.0
+     - 12 (6)
+     - ``tile_id[3]`` to ``u_config/active[74]``
+
+Cells counts every cell after the launching register, with the buffers and
+inverters among them in parentheses. The lane registers (``u_lane``) are
+fed only by the south-edge pins, so they end no register path and are
+left to the port budgets.
+
+As the specification expected, the window stage's delta-R and cone-sum half and the
+sorter's compare-exchange layers are the tight internal paths, but the
+decision's pT x ratio product falls between them. The worst path from a
+register, inside window stage 3, has 32.7 ps at SS, against 28.0 ps on the
+``tile_id`` strap.
+
+The router's timer reads slightly less slack than the sign-off command's
+timer on the same paths: +32.7 against +33.7 ps at ``entry_out_sum[14]``,
+and +28.0 against +34.6 ps on the ``tile_id[3]`` path. The table keeps the
+router's figures. The script failed, as it must, on a copy of the netlist
+with ``u_merge`` renamed (144 registers in no group, and the merge group
+empty) and on a missing parasitics file. Hold paths and the TT and FF
+corners were not reported.
