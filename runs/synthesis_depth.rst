@@ -20,10 +20,12 @@ plan. D = 12 is nearest and was chosen (``iso_pkg::WINDOW_DEPTH``). The
 latency falls to 60 + 4D = 108 cycles, and windows of more than 24 tracks are
 now truncated and flagged.
 
-The excess over the plan sits mostly in the 16-input sorter, about 11,700
-cells against 8,500 planned: its five pipeline stages each hold twelve 35-bit
-words, which the size table did not count. The top came to 3,708 cells
-against 12,000 planned, with the tiles as black boxes.
+The excess over the plan sits mostly in the 16-input sorter, 10,808 cells
+of the netlist's ``iso_sort16`` against 8,500 planned: its five pipeline
+stages each hold twelve 35-bit words, which the size table did not count.
+The top came to 3,708 cells against 12,000 planned, with the tiles as black
+boxes (3,692 without the 16 tile instances). The specification's Sizes
+section gives every unit's count.
 
 The slack figures are the synthesis tool's own estimate with layout wires,
 not a placed result. The placed figures are in the run table.
