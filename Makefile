@@ -373,7 +373,7 @@ signoff: tile-final tile-views top-final
 	status=0; \
 	signoff run signoff/iso_tile.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
 	signoff run signoff/iso_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
-	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck; do \
+	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
