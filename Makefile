@@ -257,7 +257,7 @@ xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 # Targets of the specification that the sign-off command does not measure,
 # on the routed layouts: the final DEFs, the routed tile's views, and the
 # netlists and parasitics that a whole sign-off run leaves for each level.
-.PHONY: pin-match vt-mix clock-report flat-timing scan-sim
+.PHONY: pin-match vt-mix clock-report flat-timing scan-sim worst-paths
 CHECK_TILE_DEF ?= $(TILE_FINAL)
 CHECK_TOP_DEF ?= $(TOP_FINAL)
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
@@ -289,6 +289,13 @@ clock-report:
 	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/SS.log,$(call flat_inputs,SS) WORK_DIR=$(CHECKS_DIR)/clock/SS) || status=1; \
 	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF) || status=1; \
 	exit $$status
+
+# The tile's worst register-to-register setup paths by unit, at SS in the
+# functional mode, from sign-off's netlist and parasitics.
+worst-paths:
+	$(call timer,scripts/worst_paths.tcl,$(CHECKS_DIR)/worst_paths/SS.log,LEFS="$(TIMING_LEFS)" \
+	  LIBS="$(call corner_libs,SS)" NETLIST=$(CHECK_TILE_NETLIST) SPEF=$(call CHECK_TILE_SPEF,SS) \
+	  SDC=constraints/iso_tile.sdc SDC_MODE=func TOP=iso_tile)
 
 # At each corner and in each mode the top on the tile's Liberty model first,
 # then the whole block flat, which compares.
@@ -322,20 +329,23 @@ clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*
 
 # PICTURES
-CELL_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-PICTURE_LEFS := $(CELL_LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS)
+# Placed cells coloured by unit, without fill, wires or supply grid. The
+# block's picture has the tile's cells in every tile and its south end,
+# 182 um up to the channel above tile 2, enlarged beside it. The DEFs may
+# be named on the command line, such as those of an earlier run.
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+PICTURE_TILE_DEF ?= $(TILE_FINAL)
+PICTURE_TOP_DEF ?= $(TOP_FINAL)
+PICTURE_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
 
 picture: $(TILE_PLACED)
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_PLACED) IMAGE=build/tile_place.png \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_place.png.log 2>&1
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) --height 220 $(TILE_PLACED) build/tile_place.png
 
-# The routed tile and block, as doc/images holds them (copied by hand).
-pictures: $(TILE_FINAL) $(TOP_FINAL)
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=$(TILE_FINAL) IMAGE=build/tile_final.png \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/tile_final.png.log 2>&1
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS) $(TILE_VIEWS)/iso_tile.lef" DEF=$(TOP_FINAL) \
-	  IMAGE=build/block_final.png RESOLUTION=1.4 \
-	  $(PICTURE) -exit -no_splash scripts/layout_picture.tcl > build/block_final.png.log 2>&1
+# doc/images holds copies of both.
+pictures: $(PICTURE_TILE_DEF) $(PICTURE_TOP_DEF) $(PICTURE_TILE_LEF)
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) --height 220 $(PICTURE_TILE_DEF) build/tile_final.png
+	$(PYTHON) scripts/layout_picture.py --lef $(PICTURE_LEFS) $(PICTURE_TILE_LEF) --macro $(PICTURE_TILE_DEF) \
+	  --top-cells --zoom 182 --height 560 $(PICTURE_TOP_DEF) build/block_final.png
 
 # TESTS
 # The model's own tests, the committed cases against a fresh generation,
@@ -366,7 +376,7 @@ signoff: tile-final tile-views top-final
 	status=0; \
 	signoff run signoff/iso_tile.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
 	signoff run signoff/iso_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
-	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck; do \
+	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

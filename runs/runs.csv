@@ -33,3 +33,4 @@ top_final_3,top,final,188.5,0,6.9,0,0,829,each block chain ends on an AND gate w
 top_signoff_4,top,signoff,188.5,0,6.9,0,0,829,SIGNOFF PASS (recorded) on top_final_3; IR 1.47%; 120 mW; mutants 26/30 and 16/20; 54 min on 10 threads
 make_signoff_clean,both,signoff,188.5,0,6.4,0,0,,make signoff in a clean clone of 05a7b0f: SIGNOFF PASS on both levels with recorded figures matched; every project check passes but flat-timing (north scan loop); exit 2; 111 min
 handoff_check_1,both,hand-off check,,,,,,,make handoff-check on the views of tile_signoff_4 and top_signoff_4: LEF and Liberty pass; all 12 SDC pass once written in ps (the applied files in ns read a 1 ps clock)
+synth_sizes,both,synthesis,,,,,,4237,make synth at a07d9fb on 3 threads: tile netlist identical to synth_d12 (29122 cells); top 3711 cells besides the 16 tiles (3692 in synth_top) with tile 15's scan_dn_in tied low

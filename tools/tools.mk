@@ -12,7 +12,6 @@ LAYOUT_THREADS := 8
 
 SYNTHESIZER := gatesyn
 PLACE_AND_ROUTE := /usr/local/bin/laypnr
-PICTURE := openroad
 
 # SYNTHESIS
 # Slow-corner Liberty: LVT first, since the first library gives the units
