@@ -14,7 +14,8 @@ OUTPUT_GATE = "scan_out_gate_"
 # A1 where A2 is high and B1 where B2 is high. Their selects are decided by
 # the tile's tie inputs (tile_id), evaluated for each tile instance.
 TURN_SELECT = re.compile(r"^scan_turn_\d+$")  # a select that is not constant passes nothing
-SELECTS = {"A1": "A2", "B1": "B2"}
+SELECT_PAIRS = (("A1", "A2"), ("B1", "B2"))
+SELECTS = ("A1", "A2", "B1", "B2")
 TIES = {"TIEHI": "1", "TIELO": "0"}
 GATES = [(re.compile(r"^(BUF|HB)"), lambda v: v[0]), (re.compile(r"^INV"), lambda v: not v[0]),
          (re.compile(r"^AND\d"), all), (re.compile(r"^NAND\d"), lambda v: not all(v)),
@@ -105,9 +106,13 @@ def open_selects(modules, name, constants):
     opened = []
     for cell, instance, connections in modules[name]["instances"]:
         if TURN_SELECT.match(normalize(instance)):
-            for pin, select in SELECTS.items():
-                if value(modules[name], driven, connections.get(select, ""), constants):
-                    opened.append((normalize(instance), pin))
+            # Timing repair may swap the two inputs of a pair, so the data
+            # pin is the one whose partner is the constant.
+            for pair in SELECT_PAIRS:
+                levels = [value(modules[name], driven, connections.get(pin, ""), constants) for pin in pair]
+                for data, select in ((0, 1), (1, 0)):
+                    if levels[select] is True and levels[data] is None:
+                        opened.append((normalize(instance), pair[data]))
     return tuple(sorted(opened))
 
 
@@ -296,6 +301,20 @@ def main():
     if not inputs:
         print("MISS no scan_in ports on the top")
         misses += 1
+    if misses:
+        print(f"SCAN CHAINS FAIL: {misses} misses")
+        return 1
+    # Every scan flop of the block lies on one chain: a second tile that
+    # turned its chains would shorten them all and still give 8 paths.
+    counts = {name: sum(1 for cell, _, _ in module["instances"] if cell.startswith("SDFH"))
+              for name, module in modules.items()}
+    flops = counts[options.top] + sum(counts[cell] for cell, _, _ in top["instances"] if cell in modules)
+    chained = sum(int(re.search(r"chain_length\d+=(\d+)", line).group(1)) for line in lines)
+    if chained != flops:
+        print(f"MISS the block chains hold {chained} flops of the block's {flops} scan flops")
+        misses += 1
+    else:
+        print(f"ok   the block chains hold all {flops} scan flops of the block")
     if misses:
         print(f"SCAN CHAINS FAIL: {misses} misses")
         return 1
