@@ -216,7 +216,7 @@ early: $(TILE_PLACED) $(TOP_PLACED)
 	signoff run signoff/iso_tile.toml --early $(TILE_PLACED) --out build/signoff/iso_tile.early -j $(THREADS)
 	signoff run signoff/iso_top.toml --early $(TOP_PLACED) --out build/signoff/iso_top.early -j $(THREADS)
 
-.PHONY: equiv-tile xcheck xcheck-rtl xcheck-netlist
+.PHONY: equiv-tile xcheck xcheck-rtl xcheck-netlist xcheck-routed
 CHECKS_DIR := build/checks
 
 # EQUIVALENCE
@@ -231,10 +231,10 @@ equiv-tile: $(TILE_PLACED)
 	$(call equivalence,iso_tile,$(TILE_RTL),$(EQUIV_TILE),$(TILE_SCAN_OUTPUTS),$(SYNTH_DIR)/iso_tile/stages)
 
 # UNKNOWNS AFTER RESET
-# The testbench's reset sequence and traffic from a case file, on the RTL
-# and on the synthesized top with the tiles' RTL inside (or, with
-# XCHECK_NETLIST and XCHECK_TILE, on the routed levels). The kit's cell
-# models are written under build/ for every threshold voltage.
+# The testbench's reset sequence and traffic from a case file, on the RTL,
+# on the synthesized top with the tiles' RTL inside, and on the routed
+# levels. The kit's cell models are written under build/ for every
+# threshold voltage.
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 XCHECK_CASE ?= r5_reset_short
 XCHECK_NETLIST ?= $(TOP_NETLIST)
@@ -245,13 +245,18 @@ $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py $@ $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
 	  $(PLATFORM_DIR)/verilog/stdcell/empty.v
 
-xcheck: xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist xcheck-routed
 
 xcheck-rtl: $(CELL_MODELS)
 	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(TOP_RTL) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/rtl.log,+case=$(XCHECK_CASE))
 
 xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(XCHECK_NETLIST) $(XCHECK_TILE) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/netlist.log,+case=$(XCHECK_CASE))
+
+# The routed levels, as the last whole sign-off run of each wrote them, with
+# the scan stitching and the turn selects of the layout.
+xcheck-routed: $(CELL_MODELS)
+	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/routed.log,+case=$(XCHECK_CASE))
 
 # ROUTED LAYOUT CHECKS
 # Targets of the specification that the sign-off command does not measure,

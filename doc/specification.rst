@@ -188,7 +188,10 @@ also drives ``up_out_*`` and the tile's own logic. The result chain has two,
 an input flop behind ``dn_in_*`` and an output flop in front of ``dn_out_*``,
 with the insertion of the tile's own words between them. In the RTL the scan
 outputs are tied low and the scan inputs are unread, because scan is inserted
-after synthesis.
+after synthesis. The one pin that reaches its flop through logic is
+``scan_dn_in``, whose select lets tile 15 turn its chains (see Scan). That
+path carries data only while ``scan_en`` is high, where the shift clock gives
+it 10 ns, and in functional operation the flop takes its D input.
 
 Reset reaches the tile only through the lane (``up_in_rst``, active high,
 synchronous). There is no other reset pin.
