@@ -666,10 +666,18 @@ def build_readback(case):
     case.read(1, header + 4, 5, "RATIO0")
     case.read(0, header + 7, 5, "RATIO1")
     case.expected["dropped"].append((header + 8, 0))
+    # a ninth event whose frame holds back three reads of tile 2, so the third reply finds its buffer full
+    more = random.Random("r4_readback, tile 2 replies")
+    lasts.append(case.event(lasts[7] + 129, lasts[7] + 132, partial_lists_event(more)))
+    header = lasts[8] + latency
+    case.read(0, header + 9, 2, "ETA_LO")
+    case.read(1, header + 9, 2, "RATIO0")
+    case.read(0, header + 12, 2, "OUTER_R2")
+    case.expected["dropped"].append((header + 13, 0))
     final = lasts[-1] + latency + FRAME_WORDS + SETTLE
     case.read_rounds(final, [(0, "READ_DROPS"), ("top", "READ_DROPS"), ("top", "BAD_PACKETS"), (1, "READ_DROPS"),
-                             (5, "READ_DROPS")])
-    case.expected.update(events=len(starts))
+                             (5, "READ_DROPS"), (2, "READ_DROPS")])
+    case.expected.update(events=len(lasts))
 
 
 def check_readback(case, outcome, lines):
@@ -678,7 +686,7 @@ def check_readback(case, outcome, lines):
     assert dropped == case.expected["dropped"], dropped
     final = outcome.final_counter
     assert final(("tile", 0, "READ_DROPS")) == 1 and final(("top", "READ_DROPS")) == 1
-    assert final(("tile", 5, "READ_DROPS")) == 1
+    assert final(("tile", 5, "READ_DROPS")) == 1 and final(("tile", 2, "READ_DROPS")) == 1
     assert final(("top", "BAD_PACKETS")) == 1
     lines.append("dropped reads (data cycle, link): %s" % dropped)
 
