@@ -1301,6 +1301,9 @@ def build_ties(case):
                 track(22, 205, 463), track(23, 205, 464), candidate(10000, 200, 400, 0)]
     events.append(objects)
 
+    # the same at the sorter's input, from a generator of its own so that the earlier events keep their values
+    events.append(("ordered", sorter_ties_event(random.Random("ties, sorter input"), depth)))
+
     case.write(0, FIRST_HEADER - 6, "all", "OUTER_R2", 8191)
     last = None
     for n, objects in enumerate(events):
@@ -1309,10 +1312,35 @@ def build_ties(case):
             case.write(0, start - 20, "all", "RATIO1", 20)
             case.write(1, start - 20, "all", "RATIO3", 200)
             case.write(0, start - 17, "all", "OUTER_R2", 8191)
-        last = case.event(start, start, objects, shuffle=True)
+        if isinstance(objects, tuple):
+            last = case.event(start, start, objects[1])
+        else:
+            last = case.event(start, start, objects, shuffle=True)
     final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
     case.read_rounds(final, [("top", "EVENTS")])
     case.expected.update(events=len(events))
+
+
+def sorter_ties_event(rng, depth):
+    # Each tile captures its own tracks in the order given, as (phi above phi0, eta, pT). Two of them share phi0
+    # with different eta, and they meet in the sorter's third layer, whose order holds to the sorted list. Tile 10
+    # has a positive strip and tile 5 a negative one, which take the eta sign bit the other way. With 2D - 1
+    # tracks of the three strips before them in the candidate's window, the truncation cut falls between the two.
+    own = {10: [(0, 130, 7), (50, 134, 31), (54, 101, 33), (0, 110, 500), (-4, 143, 33), (-26, 105, 32),
+                (51, 132, 10), (-8, 110, 9), (-31, 127, 32), (-40, 122, 29), (-5, 108, 11), (-36, 143, 1)],
+           5: [(0, -135, 500), (50, -103, 23), (49, -127, 38), (0, -115, 7), (34, -133, 3), (-25, -128, 6),
+               (-13, -113, 14), (-6, -138, 21), (-9, -128, 24), (-15, -119, 5), (-19, -121, 29), (-26, -139, 27)]}
+    objects = []
+    for centre, phi0 in ((10, 0), (5, 200)):
+        tracks = own[centre]
+        before = 2 * depth - 1 - sum(1 for phi, _, _ in tracks if phi < 0)
+        for k, count in ((centre - 1, before // 2), (centre + 1, before - before // 2)):
+            low, high = eta_range(k)
+            objects += [track(rng.randint(1, 40), rng.randint(low, high), phi)
+                        for phi in rng.sample(range(phi0 - 40, phi0), count)]
+        objects += [track(pt, eta, phi0 + phi) for phi, eta, pt in tracks]
+        objects.append(candidate(6000, min(eta for phi, eta, _ in tracks if phi == 0) + 8, phi0 + 20, 0))
+    return objects
 
 
 def check_ties(case, outcome, lines):
@@ -1327,11 +1355,22 @@ def check_ties(case, outcome, lines):
                     if last_in.phi == first_out.phi:
                         cuts += 1
     assert cuts >= 3 or 2 * depth >= 36, cuts
+    sorter = 0
+    for t in outcome.frames[3].event.tiles:
+        low, high = eta_range(t.tile)
+        for r in t.results:
+            if len(r.window) > 2 * depth:
+                pair = r.window[2 * depth - 1:2 * depth + 1]
+                if (pair[0].phi == pair[1].phi and pair[0].eta != pair[1].eta
+                        and all(low <= x.eta <= high for x in pair)):
+                    sorter += 1
+    assert sorter == 2 or 2 * depth >= 36, sorter
     assert not any(sum(f.event.track_drops) + sum(f.event.candidate_drops) for f in outcome.frames)
     equal = sum(1 for f in outcome.frames for t in f.event.tiles
                 if len(t.results) > 1 and len({r.candidate.phi for r in t.results}) == 1)
     assert equal >= 4
-    lines.append("truncation cuts between equal-phi tracks: %d" % cuts)
+    lines.append("truncation cuts between equal-phi tracks: %d, of them between own tracks of different eta: %d"
+                 % (cuts, sorter))
     lines.append("tiles with equal-phi candidates: %d" % equal)
 
 
