@@ -308,12 +308,32 @@ flat-timing:
 # The chains are traced through the block's netlist, and the tile's against
 # the stitching record where it exists.
 SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_PLUSARGS ?=
 
 scan-sim: $(CELL_MODELS)
 	mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_chains.py --top iso_top --tile iso_tile $(if $(wildcard $(TILE_SCAN_RECORD)),--record $(TILE_SCAN_RECORD)) \
 	  --plusargs $(SCAN_DIR)/chains.f $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
-	$(call simulate,iso_scan_tb,$(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) tests/iso_scan_tb.sv,$(SCAN_DIR)/sim.log,-f $(SCAN_DIR)/chains.f)
+	$(call simulate,iso_scan_tb,$(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) tests/iso_scan_tb.sv,$(SCAN_DIR)/sim.log,-f $(SCAN_DIR)/chains.f $(SCAN_PLUSARGS))
+
+# SCAN ENABLE RULE
+# Both benches assert the rule that the flow's multicycle paths from scan_en
+# rely on. This target shows each assertion failing on a bad input and passes
+# only when the rule stopped the run: the top testbench raises scan_en at
+# 1 GHz, and the shift bench raises it at a falling edge of its 10 ns clock.
+.PHONY: bench-run scan-en-rule
+SCAN_EN_DIR := $(CHECKS_DIR)/scan_en
+BENCH_ARGS ?= +test=workload
+BENCH_LOG ?= $(CHECKS_DIR)/bench/run.log
+
+bench-run: $(CELL_MODELS)
+	$(call simulate,iso_tb,$(CELL_MODELS) $(TOP_RTL) tb/iso_tb.sv,$(BENCH_LOG),$(BENCH_ARGS) +period_ns=1)
+
+scan-en-rule:
+	! $(MAKE) --no-print-directory bench-run BENCH_ARGS="+test=workload +scan_en_change=300" BENCH_LOG=$(SCAN_EN_DIR)/top.log
+	grep -E 'first at cycle [0-9]+: scan_en changed' $(SCAN_EN_DIR)/top.log
+	! $(MAKE) --no-print-directory scan-sim SCAN_PLUSARGS=+scan_en_ns=5 SCAN_DIR=$(SCAN_EN_DIR)/shift
+	grep -E 'SCAN FAIL: scan_en changed' $(SCAN_EN_DIR)/shift/sim.log
 
 clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*

@@ -19,6 +19,12 @@ module iso_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int ERROR_TAIL = 300;               // cycles run on after the first error
 
+  // SCAN ENABLE RULE
+  // Synthesis and layout time every path from scan_en over ten 1.0 ns cycles,
+  // launched with up to 400 ps of input delay. A change of scan_en therefore
+  // needs 9.6 ns before the next rising edge of clk.
+  localparam realtime SCAN_EN_SETUP_NS = 9.6;
+
   // OUTPUT WORD KINDS
   localparam logic [1:0] KIND_HEADER = 2'd0;
   localparam logic [1:0] KIND_RESULT = 2'd1;
@@ -514,6 +520,31 @@ module iso_tb;
     $finish;
   endtask
 
+  // SCAN ENABLE CHANGES
+  // A change in the time step of a rising edge counts as launched by that
+  // edge, whichever process runs first. The block waits on edges of
+  // scan_en, because Verilator took a plain @(scan_en) block for
+  // combinational logic and never ran it at a change.
+  realtime scan_en_changed_at;
+  bit scan_en_pending;
+  int scan_en_change_cycle;
+
+  always @(posedge scan_en or negedge scan_en) begin
+    if ($realtime > 0.0) begin
+      scan_en_changed_at = $realtime;
+      scan_en_pending = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en_pending && scan_en_changed_at < $realtime) begin
+      scan_enable_rule: assert ($realtime - scan_en_changed_at >= SCAN_EN_SETUP_NS)
+      else fail($sformatf("scan_en changed at %0.3f ns, %0.3f ns before the rising edge at %0.3f ns (%0.1f ns needed)",
+                          scan_en_changed_at, $realtime - scan_en_changed_at, $realtime, SCAN_EN_SETUP_NS));
+      scan_en_pending = 1'b0;
+    end
+  end
+
   // RESET RESPONSE
   // Sampled at the rising edge, so the check falls on the second edge after
   // the first low sample and sees the output of the first.
@@ -555,6 +586,9 @@ module iso_tb;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
       period_ns = 1.0;
+    scan_en_pending = 1'b0;
+    if (!$value$plusargs("scan_en_change=%d", scan_en_change_cycle))
+      scan_en_change_cycle = -1;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
       fail("no +test=NAME given");
@@ -586,6 +620,10 @@ module iso_tb;
       @(negedge clk);
       check_cycle();
       apply(cycle + 1);
+
+      // A bad input for the scan enable rule, which the flow never sees at 1 GHz
+      if (cycle == scan_en_change_cycle)
+        scan_en = 1'b1;
 
       if (done_cycle < 0 && cycle >= cycles - 1 && all_out())
         done_cycle = cycle;

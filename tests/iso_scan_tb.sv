@@ -8,6 +8,11 @@ module iso_scan_tb;
   localparam int MAX_LENGTH = 32768;
   localparam real PERIOD_NS = 10.0;              // shift clock, 100 MHz
 
+  // Synthesis and layout time every path from scan_en over ten 1.0 ns cycles,
+  // launched with up to 400 ps of input delay. A change of scan_en therefore
+  // needs 9.6 ns before the next rising edge of clk.
+  localparam realtime SCAN_EN_SETUP_NS = 9.6;
+
   // PORTS
   logic clk;
   logic rst_n;
@@ -63,9 +68,34 @@ module iso_scan_tb;
     end
   endtask
 
+  // SCAN ENABLE RULE
+  // A change in the time step of a rising edge counts as launched by that
+  // edge, whichever process runs first. The block waits on edges of
+  // scan_en, because Verilator took a plain @(scan_en) block for
+  // combinational logic and never ran it at a change.
+  realtime scan_en_changed_at;
+  bit scan_en_pending = 1'b0;
+
+  always @(posedge scan_en or negedge scan_en) begin
+    if ($realtime > 0.0) begin
+      scan_en_changed_at = $realtime;
+      scan_en_pending = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_en_pending && scan_en_changed_at < $realtime) begin
+      scan_enable_rule: assert ($realtime - scan_en_changed_at >= SCAN_EN_SETUP_NS)
+      else $fatal(1, "SCAN FAIL: scan_en changed at %0.3f ns, %0.3f ns before the rising edge at %0.3f ns (%0.1f ns needed)",
+                  scan_en_changed_at, $realtime - scan_en_changed_at, $realtime, SCAN_EN_SETUP_NS);
+      scan_en_pending = 1'b0;
+    end
+  end
+
   initial begin
     int cycles;
     int failed;
+    real scan_en_delay_ns;
 
     if (!$value$plusargs("chains=%d", chains) || chains < 1 || chains > CHAINS)
       $fatal(1, "SCAN FAIL: no chain count (+chains=N, 1 to %0d)", CHAINS);
@@ -86,10 +116,14 @@ module iso_scan_tb;
     end
     make_patterns();
 
-    // Shift mode throughout, with the functional inputs quiet.
+    // Shift mode from the first edge on, with the functional inputs quiet.
+    // scan_en rises 100 ps after that edge, inside the flow's input delay.
+    // +scan_en_ns=5 moves it to the falling edge, which breaks the rule.
+    if (!$value$plusargs("scan_en_ns=%f", scan_en_delay_ns))
+      scan_en_delay_ns = 0.1;
     clk = 1'b0;
     rst_n = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     scan_in = '0;
     link0_data = '0;
     link0_valid = 1'b0;
@@ -100,6 +134,8 @@ module iso_scan_tb;
     fork
       forever #(PERIOD_NS / 2.0) clk = ~clk;
     join_none
+    @(posedge clk);
+    #(scan_en_delay_ns) scan_en = 1'b1;
 
     // Bit t enters at the edge after cycle t and leaves a chain of length
     // L in cycle t + L, through an inversion where the chain has an odd
