@@ -641,7 +641,9 @@ only an inverted output, so a chain inverts or not by its length, and the
 shift simulation takes each chain's parity from the layout.
 
 ``scan_en`` reaches every tile from the block port through a buffer tree in the
-clock strip.
+clock strip. It may change only at or after a rising edge of ``clk`` and at
+least 9.6 ns before the next one, because synthesis and layout time its paths
+over ten 1.0 ns cycles less the 400 ps input delay.
 
 Power grid
 ----------
