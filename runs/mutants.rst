@@ -1,19 +1,40 @@
-Mutants on the top testbench
-============================
+Mutants
+=======
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic, and needs 85% and 70% of them caught by the twelve
-testbench runs.
+runs of the top testbench. The top's check draws over the whole block, so
+each of its mutants sits in one instance. The tile's check draws over
+``iso_tile`` alone, and each of its mutants sits in all sixteen tiles of the
+top testbench.
 
-========================== ============ ============
-Run                        All modules  Control
-========================== ============ ============
-signoff_mut_top (first)    21 of 30     16 of 20
-signoff_mut_top3 (after)   26 of 30     16 of 20
-========================== ============ ============
+========================== ===== ============ ============
+Run                        Level All modules  Control
+========================== ===== ============ ============
+signoff_mut_top (first)    top   21 of 30     16 of 20
+signoff_mut_top3           top   26 of 30     16 of 20
+mut_top_before             top   26 of 30     16 of 20
+mut_top                    top   26 of 30     17 of 20
+mut_tile_before            tile  28 of 30     17 of 20
+mut_tile                   tile  29 of 30     17 of 20
+========================== ===== ============ ============
 
-Nine survivors of the first draw were worked one by one. Five were missing
-tests:
+The runs named ``mut_*`` ran the mutant check alone (``signoff run ... --only
+mutants``, each in its own ``build/`` folder of that name). The two
+``_before`` runs took the frozen RTL, with tile 15's ``scan_dn_in`` tied low,
+and the testbench and cases as they were. The top drew exactly the mutants of
+the last whole run (top_signoff_4), and the tile left the same survivors as
+tile_signoff_4, so that RTL change moved no mutant. mut_top and mut_tile took
+the same RTL with the two new tests below. At the tile level one mutant of
+each draw was proved equivalent and replaced. The first attempt at mut_tile
+stopped while it built the bench, with no report and no message, and was run
+again unchanged.
+
+First draw
+----------
+
+Nine survivors of the first draw at the top were worked one by one. Five
+were missing tests:
 
 - a slot pair that fills the last capture place and drops its second object
   (tile 3), now in ``strips``
@@ -27,17 +48,119 @@ tests:
 - the reply guard of the result chain (tile 6), exposed by reads that reach
   the tile while the empty header slot of a frame passes
 
-Four cannot be seen at the ports, and no test was forced on them:
+The other four are survivors of the present draw and are argued below.
 
-- the link 1 deskew delay recomputed while no event runs (17): every way into
-  an event loads both delays
-- one key bit at the layer-5 compare of sorter lanes 14 and 15 (24): those
-  inputs always enter empty, so the compare's result never changes
-- a constant bit of tile 15's chain input (27), which is always zero at the
-  top of the column and travels only with valid low
-- a decision counter of tile 3 that stops one count early (29), whose loads
-  are overwritten before the next event's results leave
+Present draws
+-------------
 
-The control survivors 91, 96, 97 and 106 were not worked, since that bar is
-met. Survivor 91 (tile 2's reply buffer taking a third reply) needs three
-reads of tile 2 inside one frame.
+Two survivors got a test. The other ten change nothing that a port can
+show, for the reasons that follow the table.
+
+===== ======= ============================================= =======================
+Level Mutant  Change                                        Outcome
+===== ======= ============================================= =======================
+top   91      tile 2's reply buffer takes a third reply     caught, ``r4_readback``
+tile  13      sorter cell ``network[2]``, lanes 0 and 1,    caught, ``ties``
+              reads its first input's eta sign unflipped
+top   17      link 1 deskew delay cleared while idle        not visible
+top   24      tile 12 sorter cell ``network[5]``, lanes 14  not visible
+              and 15, reads a positive phi as negative
+top   27      bit 50 of tile 15's tied chain input set      not visible
+top   29      tile 3's decision counter rests at 254        not visible
+top   96      tile 9 window start loads in a reset or       not visible
+              close cycle
+top   97      tile 7 capture accepts in a reset cycle       not visible
+top   106     tile 4 candidate sorter strobes not reset     not visible
+tile  27      stage 7 adds without the valid bits           not visible
+tile  96      close acts during reset                       not visible
+tile  98      merge clears caught_up when it does not       not visible
+              advance
+tile  101     merge ends a pass on empty heads in the       not visible
+              replay too
+===== ======= ============================================= =======================
+
+New tests
+~~~~~~~~~
+
+- Top 91 needs three reads of one tile inside one output frame. Only tiles 0
+  and 5 had them. ``r4_readback`` now has a ninth event whose frame holds
+  back three reads of tile 2, and reads tile 2's ``READ_DROPS`` at the end.
+  The mutant keeps the third reply and sends one reply twice, and the run
+  fails on the stray word.
+- Tile 13 needs two tracks of one strip with equal phi and different eta
+  that meet at that sorter cell, and a result that depends on their order.
+  ``ties`` now has a fourth event in which tiles 10 and 5 (a positive and a
+  negative strip) capture such a pair first and fourth, with two tracks of
+  higher phi between them, and place it at the truncation cut of a 28-track
+  window. The mutant swaps the pair, and the run fails on both tiles' sums.
+
+Reasons
+~~~~~~~
+
+- Top 17. In IDLE the mutant clears ``delay_link1`` in every cycle, where the
+  design keeps it until the next event starts. Every way into RUN loads both
+  delays (0 from IDLE, the wait count from WAIT), and the deskewed object
+  reaches the lane only in RUN, so the delay is never used while it differs.
+- Top 24. The earlier reason, that the cell's inputs always enter empty, was
+  wrong: the cell gets the two smallest of the ninth to twelfth captured
+  tracks. They arrive in order, though. The sorted four of staging lanes 8
+  to 11 pass unchanged to lanes 12 to 15, whose partners are known empty,
+  and the next layer leaves the smallest in lane 14 and the second in lane
+  15. The cell swaps only when lane 14 holds the greater key, which never
+  happens, and the mutant can only lower that key. A Python copy of the
+  network, run once on 300,000 random lists of 9 to 12 tracks and not kept,
+  never set the swap either.
+- Top 27. Tile 15's chain input is tied to zero with its valid low, so the
+  mutant sets bit 50 of ``dn_out_data`` only while tile 15 sends nothing, and
+  always with ``dn_out_valid`` low. The tiles below either replace the word
+  or pass it on with valid low, and the formatter loads ``out_data`` with
+  zero in every cycle in which it has no header, result or reply to send.
+- Top 29. After a reset the decision counter stands at 255, where the design
+  holds it. The mutant, which rests at 254, counts on through 0, so about 100
+  cycles after the reset the decision bank loads once and the truncation
+  count samples once. The bank reaches the chain only in the result slots of
+  an event, and that event's close restarts the counter and reloads the bank
+  at tau 98 to 100, before the result chain reads it from tau 103 on. The
+  truncation flags are zero at the sample, since the reset cleared the
+  window counts and no stream has run. After a close both count alike up to
+  254.
+- Top 96. The window start may now load in a cycle with a reset or a close
+  if a stream word is valid there. No stream runs at a close, since a stream
+  ends about 70 cycles after its own close and closes are at least 142
+  apart. A stream word can meet only the first cycle of a reset, whose edge
+  also clears ``started`` and every entry of the stages, so the value loaded
+  is replaced at the next start before a valid entry reads it.
+- Top 97. ``accept`` can differ only in the first cycle of a reset, while
+  ``capturing`` is still set. It then drives the slot loads, whose valid
+  bits the same edge clears (a slot's data is read only under its valid
+  bit), and the drop strobes, whose counters the same reset clears.
+- Top 106. A reset within four cycles after a close lets the candidate
+  sorter's output register load during the reset, where the design keeps the
+  previous candidates. The window chain reads them only while a stream runs,
+  from tau 8 of an event, and the decision bank loads at tau 98 to 100, both
+  after the next event's close has reloaded the register at tau 4.
+- Tile 27. An invalid entry's sum is never taken by a valid one, so only a
+  valid entry meeting an invalid stream word matters. That happens only
+  after the stream's last word, when the stage sees position N + min(N, 2D)
+  for a list of N tracks. For N up to 2D the whole list has been replayed,
+  every list pointer stands past its list, and the word is the head of the
+  south buffer beyond its list, which the exchange wrote as zero, so it adds
+  a pT of 0. For N above 2D that position is the end of every window's
+  range, since a window spans at most 2D positions from its start and a
+  start in the replay lies at position N.
+- Tile 96. The lane can bring the close code into a tile together with the
+  reset bit, when the block's reset is first sampled at the edge where the
+  event control issues a close. In every register that ``close`` drives the
+  reset takes priority, except three: the first stage register of each
+  sorter and the window chain's position counter. The next close reloads all
+  three before they are read, because the sorters' later stages load from
+  strobes that the reset clears, and the counter serves only windows started
+  after that close.
+- Tile 98. ``caught_up`` matters only in the merge's first pass, where every
+  cycle advances until the pass ends, and at that edge the replay clears it
+  or the merge stops. While the merge is idle it changes only the stream
+  word sent with valid low, which the window chain ignores.
+- Tile 101. The replay merges min(N, 2D) of the N tracks again, and its last
+  word stops the merge, so no list head runs dry while the replay runs. The
+  RTL's own check that some head is valid in every replay cycle held in all
+  runs.
