@@ -54,6 +54,25 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_pins(paths):
+    """Direction of every pin of every macro, for tracing nets."""
+    pins = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+                pins[macro] = {}
+            elif macro and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif macro and pin and words[:1] == ["DIRECTION"]:
+                pins[macro][pin] = words[1]
+            elif pin and words == ["END", pin]:
+                pin = None
+    return pins
+
+
 def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -72,6 +91,7 @@ def read_def(path):
         layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
         place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
         use = re.search(r"\+ USE (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
         if not name:
             continue
         pins[name.group(1).replace("\\", "")] = {
@@ -79,6 +99,7 @@ def read_def(path):
             "x": float(place.group(1)) / units if place else None,
             "y": float(place.group(2)) / units if place else None,
             "use": use.group(1) if use else "SIGNAL",
+            "direction": direction.group(1) if direction else None,
         }
 
     components = []
@@ -103,15 +124,35 @@ def read_def(path):
                            float(x0 if x1 == "*" else x1) / units, float(y0 if y1 == "*" else y1) / units))
 
     connected = {}
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    nets = {}
+    net_of = {}
+    unparsed = []
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
     wires = []
     if section:
-        for net in section.group(1).split(";")[:-1]:
+        for net in section.group(2).split(";")[:-1]:
             for inst, pin in re.findall(r"\( (\S+) (\S+) \)", net):
                 connected[(inst.replace("\\", ""), pin)] = True
             wires += re.findall(r"(?:ROUTED|NEW) (M\d)", net)
+
+            # Connections stand before the first property, routing after it.
+            head = re.match(r"\s*-\s+(\S+)((?:\s+\(\s*\S+\s+\S+\s*\))*)\s*(\+|$)", net)
+            if not head:
+                unparsed.append(net.strip()[:80])
+                continue
+            name = head.group(1).replace("\\", "")
+            pairs = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                     for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.group(2))]
+            nets[name] = pairs
+            for pair in pairs:
+                net_of[pair] = name
+        if len(nets) + len(unparsed) != int(section.group(1)):
+            unparsed.append(f"{len(nets)} nets read of {section.group(1)} declared")
+    else:
+        unparsed.append("no NETS section")
     return {"die": die, "rows": rows, "pins": pins, "components": components,
-            "straps": straps, "connected": connected, "wires": wires}
+            "straps": straps, "connected": connected, "wires": wires,
+            "nets": nets, "net_of": net_of, "unparsed_nets": unparsed}
 
 
 class Checks:
@@ -152,7 +193,269 @@ def check_scan(design, checks):
                   f"{len(open_enable)} open, such as {open_enable[:1]}")
 
 
-def check_tile(design, config, sizes, checks):
+# SCAN CHAINS
+class ChainFault(Exception):
+    pass
+
+
+class Netlist:
+    """The placed DEF's nets, with pin directions taken from the LEFs."""
+
+    def __init__(self, design, directions):
+        self.masters = {c["name"]: c["master"] for c in design["components"]}
+        self.ports = design["pins"]
+        self.nets = design["nets"]
+        self.net_of = design["net_of"]
+        self.directions = directions
+
+    def master(self, inst):
+        if inst not in self.masters:
+            raise ChainFault(f"{inst} is not a component")
+        return self.masters[inst]
+
+    def drives(self, inst, pin):
+        if inst == "PIN":
+            direction = self.ports.get(pin, {}).get("direction")
+            if direction not in ("INPUT", "OUTPUT"):
+                raise ChainFault(f"port {pin} has no direction")
+            return direction == "INPUT"
+        master = self.master(inst)
+        direction = self.directions.get(master, {}).get(pin)
+        if direction is None:
+            raise ChainFault(f"pin {pin} of {inst} ({master}) is not in the LEFs")
+        return direction == "OUTPUT"
+
+    def output_net(self, inst, pin):
+        self.drives(inst, pin)
+        return self.net_of.get((inst, pin))
+
+    def driver(self, net):
+        sources = [(inst, pin) for inst, pin in self.nets[net] if self.drives(inst, pin)]
+        if len(sources) != 1:
+            raise ChainFault(f"net {net} has {len(sources)} drivers")
+        return sources[0]
+
+    def source(self, inst, pin):
+        """The first driver behind an input pin that is not a buffer or
+        inverter, with the inversions and the buffers on the way."""
+        inversions, passed = 0, []
+        while True:
+            net = self.net_of.get((inst, pin))
+            if net is None:
+                raise ChainFault(f"{inst} {pin} is on no net")
+            inst, pin = self.driver(net)
+            kind = buffer_kind(self.masters.get(inst, ""))
+            if inst == "PIN" or kind is None or pin != "Y":
+                return inst, pin, inversions, passed
+            if inst in passed:
+                raise ChainFault(f"buffers loop at {inst}")
+            inversions += kind
+            passed.append(inst)
+            pin = "A"
+
+    def loads(self, net):
+        """Chain stops behind a net, through buffers and inverters: scan
+        inputs of flops, ports, named selects and tile pins. Functional
+        loads are passed over and returned apart, to name them when a
+        chain ends in them."""
+        stops, others = [], []
+        queue, seen = [net], {net}
+        while queue:
+            for inst, pin in self.nets.get(queue.pop(), []):
+                if self.drives(inst, pin):
+                    continue
+                if inst == "PIN":
+                    stops.append(("port", pin, pin))
+                    continue
+                master = self.master(inst)
+                if master.startswith("SDF") and pin == "SI":
+                    stops.append(("flop", inst, pin))
+                elif buffer_kind(master) is not None and pin == "A":
+                    out = self.output_net(inst, "Y")
+                    if out is not None and out not in seen:
+                        seen.add(out)
+                        queue.append(out)
+                elif re.fullmatch(r"scan_(turn|out_gate)_\d+", inst):
+                    stops.append(("select", inst, pin))
+                elif master == "iso_tile" and pin.startswith("scan_"):
+                    stops.append(("tile", inst, pin))
+                else:
+                    others.append(f"{inst} {pin} ({master})")
+        return stops, others
+
+
+def buffer_kind(master):
+    """0 for a buffer, 1 for an inverter, None for anything else."""
+    if re.match(r"(BUF|HB\d)", master):
+        return 0
+    if re.match(r"(INV|CKINV)", master):
+        return 1
+    return None
+
+
+def walk_chain(netlist, net, keep, limit):
+    """Follow a chain from a net to the port that ends it. keep() picks the
+    stops that carry this chain; exactly one must remain behind every net."""
+    path, seen = [], set()
+    if net is None:
+        raise ChainFault("its first pin is on no net")
+    while len(path) <= limit:
+        stops, others = netlist.loads(net)
+        stops = [stop for stop in stops if keep(stop)]
+        if len(stops) != 1:
+            detail = f"net {net} reaches {len(stops)} chain stops"
+            if stops:
+                detail += f" ({', '.join(f'{inst} {pin}' for _, inst, pin in stops[:3])})"
+            elif others:
+                detail += f" and runs into {', '.join(others[:3])}"
+            raise ChainFault(detail)
+        kind, inst, pin = stops[0]
+        path.append(stops[0])
+        if kind in ("port", "tile"):
+            return path
+        if inst in seen:
+            raise ChainFault(f"loops back to {inst}")
+        seen.add(inst)
+        output = "QN" if kind == "flop" else "Y"
+        net = netlist.output_net(inst, output)
+        if net is None:
+            raise ChainFault(f"{output} of {inst} is on no net")
+    raise ChainFault(f"longer than {limit} stops")
+
+
+# Which stops carry a chain. Below the north end a south chain passes its
+# select on A1, and in tile 15 on B1, where scan_up_out is left open.
+def keep_straight(stop):
+    kind, _, pin = stop
+    if kind == "port":
+        return pin.startswith("scan_")
+    return kind != "select" or pin == "A1"
+
+
+def keep_turned(stop):
+    kind, _, pin = stop
+    if kind == "port":
+        return pin.startswith("scan_") and not pin.startswith("scan_up_out")
+    return kind != "select" or pin == "B1"
+
+
+def check_flop_cover(netlist, chains, label, checks):
+    flops = [name for name, master in netlist.masters.items() if master.startswith("SDF")]
+    count = {name: 0 for name in flops}
+    for path in chains:
+        for kind, inst, _ in path:
+            if kind == "flop":
+                count[inst] = count.get(inst, 0) + 1
+    missing = [name for name, n in count.items() if n == 0]
+    doubled = [name for name, n in count.items() if n > 1]
+    checks.expect(f"all {len(flops)} scan flops on exactly one {label}", flops and not missing and not doubled,
+                  f"{len(missing)} on none, such as {missing[:2]}; {len(doubled)} on more, such as {doubled[:2]}")
+
+
+def check_lengths(lengths, label, checks):
+    if not lengths:
+        checks.expect(f"{label} lengths", False, "no chain traced")
+        return
+    low, high = min(lengths.values()), max(lengths.values())
+    checks.expect(f"{len(lengths)} {label}s of {low} to {high} flops, within one of each other", high - low <= 1,
+                  f"{lengths}")
+
+
+def check_parsed(design, netlist, checks):
+    checks.expect(f"{len(netlist.nets)} nets read", not design["unparsed_nets"],
+                  f"{len(design['unparsed_nets'])} unread, such as {design['unparsed_nets'][:1]}")
+
+
+def described(inst, pin, inversions, passed):
+    text = "port " + pin if inst == "PIN" else f"{inst} {pin}"
+    return text + (f" through {', '.join(passed)}" if passed else "") + (" inverted" if inversions % 2 else "")
+
+
+def flop_count(path):
+    return sum(kind == "flop" for kind, _, _ in path)
+
+
+def check_tile_chains(design, directions, checks):
+    netlist = Netlist(design, directions)
+    check_parsed(design, netlist, checks)
+    limit = len(netlist.masters)
+
+    # Chains of a tile below the north end
+    paths, lengths, faults = {}, {}, {}
+    for direction in ("up", "dn"):
+        for i in range(8):
+            name, start, end = f"{direction}{i}", f"scan_{direction}_in[{i}]", f"scan_{direction}_out[{i}]"
+            selects = [f"scan_turn_{i}"] if direction == "dn" else []
+            try:
+                path = walk_chain(netlist, netlist.net_of.get(("PIN", start)), keep_straight, limit)
+                passed = [inst for kind, inst, _ in path if kind == "select"]
+                if path[-1][1] != end:
+                    raise ChainFault(f"ends at {path[-1][1]}")
+                if passed != selects:
+                    raise ChainFault(f"passes the selects {passed}, not {selects}")
+                paths[name] = path
+                lengths[name] = flop_count(path)
+            except ChainFault as fault:
+                faults[name] = f"{start} to {end}: {fault}"
+    checks.expect("16 chains trace from scan_up_in and scan_dn_in to their own outputs", not faults,
+                  "; ".join(f"{name} {text}" for name, text in faults.items()))
+    check_lengths(lengths, "tile chain", checks)
+    check_flop_cover(netlist, paths.values(), "tile chain", checks)
+
+    # Turned chains of tile 15, where scan_up_out is left open
+    turned, faults = {}, {}
+    for i in range(8):
+        try:
+            path = walk_chain(netlist, netlist.net_of.get(("PIN", f"scan_up_in[{i}]")), keep_turned, limit)
+            passed = [inst for kind, inst, _ in path if kind == "select"]
+            if path[-1][1] != f"scan_dn_out[{i}]":
+                raise ChainFault(f"ends at {path[-1][1]}")
+            if passed != [f"scan_turn_{i}"]:
+                raise ChainFault(f"passes the selects {passed}, not scan_turn_{i}")
+            flops = [inst for kind, inst, _ in path if kind == "flop"]
+            parts = [inst for name in (f"up{i}", f"dn{i}") for kind, inst, _ in paths.get(name, []) if kind == "flop"]
+            if flops != parts:
+                raise ChainFault(f"holds {len(flops)} flops, not the {len(parts)} of up{i} and dn{i} in turn")
+            turned[f"up{i}dn{i}"] = len(flops)
+        except ChainFault as fault:
+            faults[f"up{i}dn{i}"] = str(fault)
+    span = f"{min(turned.values())} to {max(turned.values())} flops" if turned else "none traced"
+    checks.expect(f"8 chains turned in tile 15 trace from scan_up_in to scan_dn_out ({span})", not faults,
+                  "; ".join(f"{name} {text}" for name, text in faults.items()))
+
+    # Turn selects and their decode of tile_id
+    faults = []
+    try:
+        decode = netlist.master("scan_turn_decode")
+        inverter = netlist.master("scan_turn_inverter")
+        if not decode.startswith("AND4") or buffer_kind(inverter) != 1:
+            faults.append(f"decode is {decode} and inverter {inverter}")
+        bits = []
+        for pin in ("A", "B", "C", "D"):
+            inst, port, inversions, passed = netlist.source("scan_turn_decode", pin)
+            bits.append(port if inst == "PIN" and inversions % 2 == 0 else described(inst, port, inversions, passed))
+        if sorted(bits) != [f"tile_id[{bit}]" for bit in range(4)]:
+            faults.append(f"decode takes {bits}")
+        source = netlist.source("scan_turn_inverter", "A")
+        if source[:2] != ("scan_turn_decode", "Y") or source[2] % 2:
+            faults.append(f"inverter takes {described(*source)}")
+        for i in range(8):
+            select = f"scan_turn_{i}"
+            if not netlist.master(select).startswith("AO22"):
+                faults.append(f"{select} is {netlist.master(select)}")
+            source = netlist.source(select, "B2")
+            if source[:2] != ("scan_turn_decode", "Y") or source[2] % 2:
+                faults.append(f"{select} B2 takes {described(*source)}")
+            source = netlist.source(select, "A2")
+            if source[:2] != ("scan_turn_decode", "Y") or "scan_turn_inverter" not in source[3] or source[2] % 2 == 0:
+                faults.append(f"{select} A2 takes {described(*source)}")
+    except ChainFault as fault:
+        faults.append(str(fault))
+    checks.expect("AND4 decode of tile_id[3:0] drives B2 and its inverter A2 of the 8 selects", not faults,
+                  "; ".join(faults[:4]))
+
+
+def check_tile(design, config, sizes, directions, checks):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = width / height
@@ -219,9 +522,10 @@ def check_tile(design, config, sizes, checks):
     high = [w for w in design["wires"] if LAYER_ORDER.index(w) > LAYER_ORDER.index(TOP_LAYER["tile"])]
     checks.expect("no signal wire above M5", not high, f"{len(high)} segments")
     check_scan(design, checks)
+    check_tile_chains(design, directions, checks)
 
 
-def check_top(design, config, sizes, checks):
+def check_top(design, config, sizes, directions, checks):
     x0, y0, x1, y1 = design["die"]
     tiles = sorted((c for c in design["components"] if c["master"] == "iso_tile"),
                    key=lambda c: int(re.search(r"\[(\d+)\]", c["name"]).group(1)))
@@ -279,8 +583,9 @@ def main(argv):
     design = read_def(def_path)
     config = read_config(config_path)
     sizes = read_lef_sizes(lefs)
+    directions = read_lef_pins(lefs)
     checks = Checks()
-    (check_tile if level == "tile" else check_top)(design, config, sizes, checks)
+    (check_tile if level == "tile" else check_top)(design, config, sizes, directions, checks)
     if checks.failures:
         print(f"{len(checks.failures)} floorplan checks failed for {def_path}")
         return 1
