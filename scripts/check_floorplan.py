@@ -339,6 +339,11 @@ def keep_turned(stop):
     return kind != "select" or pin == "B1"
 
 
+def keep_top(stop):
+    kind, _, pin = stop
+    return kind != "port" or pin.startswith("scan_")
+
+
 def check_flop_cover(netlist, chains, label, checks):
     flops = [name for name, master in netlist.masters.items() if master.startswith("SDF")]
     count = {name: 0 for name in flops}
@@ -453,6 +458,86 @@ def check_tile_chains(design, directions, checks):
         faults.append(str(fault))
     checks.expect("AND4 decode of tile_id[3:0] drives B2 and its inverter A2 of the 8 selects", not faults,
                   "; ".join(faults[:4]))
+
+
+def check_top_chains(design, directions, checks):
+    netlist = Netlist(design, directions)
+    check_parsed(design, netlist, checks)
+    tiles = {}
+    for name, master in netlist.masters.items():
+        index = re.search(r"\[(\d+)\]", name)
+        if master == "iso_tile" and index:
+            tiles[int(index.group(1))] = name
+    if sorted(tiles) != list(range(TILES)):
+        checks.expect("tiles for the scan chains", False, f"tiles {sorted(tiles)}")
+        return
+
+    # Block ports to tile 0, and the column
+    faults = []
+    for i in range(8):
+        try:
+            source = netlist.source(tiles[0], f"scan_up_in[{i}]")
+            if source[:2] != ("PIN", f"scan_in[{i}]") or source[2] % 2:
+                faults.append(f"tile 0 scan_up_in[{i}] comes from {described(*source)}")
+        except ChainFault as fault:
+            faults.append(str(fault))
+    checks.expect("scan_in[i] reaches tile 0's scan_up_in[i] through buffers", not faults, "; ".join(faults[:4]))
+
+    faults = []
+    for k in range(TILES - 1):
+        for i in range(8):
+            for lower, upper in ((f"scan_up_out[{i}]", f"scan_up_in[{i}]"), (f"scan_dn_in[{i}]", f"scan_dn_out[{i}]")):
+                net = netlist.net_of.get((tiles[k], lower))
+                if net is None or net != netlist.net_of.get((tiles[k + 1], upper)):
+                    faults.append(f"tile {k} {lower} and tile {k + 1} {upper}")
+    checks.expect(f"{(TILES - 1) * 16} scan pin pairs of adjacent tiles share their nets", not faults,
+                  f"{len(faults)} apart, such as {faults[:3]}")
+
+    faults = []
+    north = tiles[TILES - 1]
+    for i in range(8):
+        try:
+            source = netlist.source(north, f"scan_dn_in[{i}]")
+            if source[0] == "PIN" or not netlist.master(source[0]).startswith("TIELO") or source[2] % 2:
+                faults.append(f"scan_dn_in[{i}] comes from {described(*source)}")
+            net = netlist.net_of.get((north, f"scan_up_out[{i}]"))
+            if net is not None:
+                loads = [f"{inst} {pin}" for inst, pin in netlist.nets[net] if not netlist.drives(inst, pin)]
+                if loads:
+                    faults.append(f"scan_up_out[{i}] drives {loads[:2]}")
+        except ChainFault as fault:
+            faults.append(str(fault))
+    checks.expect(f"tile {TILES - 1} has scan_dn_in tied low and scan_up_out open", not faults, "; ".join(faults[:4]))
+
+    # The top's flops behind tile 0, then the AND gate with scan_en
+    paths, lengths, faults = {}, {}, {}
+    for i in range(8):
+        gate = f"scan_out_gate_{i}"
+        try:
+            path = walk_chain(netlist, netlist.net_of.get((tiles[0], f"scan_dn_out[{i}]")), keep_top,
+                              len(netlist.masters))
+            kinds = [kind for kind, _, _ in path]
+            if path[-1] != ("port", f"scan_out[{i}]", f"scan_out[{i}]"):
+                raise ChainFault(f"ends at {path[-1][1]} {path[-1][2]}")
+            if kinds[-2:] != ["select", "port"] or path[-2][1] != gate or "select" in kinds[:-2]:
+                passed = [inst for kind, inst, _ in path if kind == "select"]
+                raise ChainFault(f"reaches the port through {passed}, not {gate}")
+            if not netlist.master(gate).startswith("AND2"):
+                raise ChainFault(f"{gate} is {netlist.master(gate)}")
+            other = {"A": "B", "B": "A"}.get(path[-2][2])
+            if other is None:
+                raise ChainFault(f"enters {gate} on {path[-2][2]}")
+            source = netlist.source(gate, other)
+            if source[:2] != ("PIN", "scan_en") or source[2] % 2:
+                raise ChainFault(f"{gate} {other} comes from {described(*source)}, not scan_en")
+            paths[i] = path
+            lengths[f"scan_out[{i}]"] = flop_count(path)
+        except ChainFault as fault:
+            faults[i] = str(fault)
+    checks.expect("8 chains from tile 0's scan_dn_out through the top's flops and the scan_en gates to scan_out",
+                  not faults, "; ".join(f"chain {i}: {text}" for i, text in faults.items()))
+    check_lengths(lengths, "top share", checks)
+    check_flop_cover(netlist, paths.values(), "chain", checks)
 
 
 def check_tile(design, config, sizes, directions, checks):
@@ -573,6 +658,7 @@ def check_top(design, config, sizes, directions, checks):
     high = [w for w in design["wires"] if LAYER_ORDER.index(w) > LAYER_ORDER.index(TOP_LAYER["top"])]
     checks.expect("no signal wire on M8 or M9", not high, f"{len(high)} segments")
     check_scan(design, checks)
+    check_top_chains(design, directions, checks)
 
 
 def main(argv):
