@@ -98,3 +98,110 @@ carry that credit. A register of the top between the two pins, beside
 tile 15 on its clock leaf, would remove the loop; it was not built, since
 it changes the RTL, the scan stitching and the top's clock tree after RTL
 freeze.
+
+Chain checks of the floorplan script
+------------------------------------
+
+``check_floorplan.py`` traces the scan chains through the nets of the placed
+DEF, taking pin directions from the cell LEFs and, at the top, from the
+tile's LEF. In the tile it follows each of the 16 chains from its input port
+through buffers, inverters, scan flops (SI to QN) and, on a south chain, the
+A1 input of its turn select. Each of tile 15's eight turned chains is
+followed through B1 and must hold the north chain's flops and then the south
+chain's. At the top it follows each block chain from tile 0's
+``scan_dn_out[i]`` through the top's scan flops and ``scan_out_gate_i`` to
+``scan_out[i]``, and checks ``scan_in``, the nets between adjacent tiles and
+tile 15's tied ``scan_dn_in`` and open ``scan_up_out``. Functional loads of
+a chain net are passed over, but every chain net must reach exactly one scan
+input, select or scan port. A chain that ends in any other cell therefore
+fails, as does a net that does not parse or a cell that the LEFs lack.
+
+We ran it with the arguments of ``make check-floorplan`` on the placed DEFs
+(``3_place.def``) of both levels from the last whole layout pass. The tile
+took 2.0 s and the top 0.7 s, and every check passed:
+
+.. list-table:: Chain checks on the placed DEFs
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - tile chains
+     - all 16 end at their own outputs, with 416 or 417 flops
+   * - tile scan flops
+     - all 6,666 on exactly one chain
+   * - turned chains of tile 15
+     - all 8 trace from ``scan_up_in[i]`` to ``scan_dn_out[i]``, 833 or 834
+       flops
+   * - turn selects
+     - the AND4 decode of ``tile_id[3:0]`` drives B2 of all 8 selects, and
+       its inverter drives A2
+   * - top, ``scan_in``
+     - each reaches tile 0's ``scan_up_in[i]`` through one buffer
+   * - top, column
+     - all 240 pin pairs of adjacent tiles share their nets; tile 15's
+       ``scan_dn_in`` on TIELO cells and ``scan_up_out`` unloaded
+   * - top chains
+     - all 8 pass the AND gate with ``scan_en`` to ``scan_out``, with 168 or
+       169 of the top's flops
+   * - top scan flops
+     - all 1,349 on exactly one chain
+
+Each check was then seen to fail on a copy of one of these DEFs with a single
+edit (the copies were written under ``build/`` and not kept):
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Edit
+     - Failing lines
+   * - tile, the SI of a flop of chain up0 moved onto the QN net of a flop of
+       chain up1
+     - chains (up0 "reaches 0 chain stops", up1 "reaches 2"), flop cover
+       (832 on none), turned chains
+   * - tile, one flop's SI taken off chain dn5
+     - chains ("net _1433_ reaches 0 chain stops and runs into u_merge/_1184_
+       C2 (OA222x2_ASAP7_75t_L)"), flop cover, turned chains
+   * - tile, ``scan_up0_input`` made an AND2x2
+     - chains ("runs into scan_up0_input A (AND2x2_ASAP7_75t_R)"), flop
+       cover, turned chains
+   * - tile, one flop moved from chain up1 into chain up0
+     - lengths ("415 to 417 flops")
+   * - tile, B1 of ``scan_turn_2`` moved onto the end of chain up3
+     - turned chains (up2dn2 reaches no stop, up3dn3 reaches two selects)
+   * - tile, the decode's D moved from ``tile_id[3]`` to ``tile_id[2]``
+     - turn selects ("decode takes ... tile_id[2], tile_id[2]")
+   * - tile, B2 of ``scan_turn_3`` moved onto the ``scan_pass`` net
+     - turn selects ("B2 takes scan_turn_decode Y through load_slew3352,
+       scan_turn_inverter inverted")
+   * - tile, and top, one closing parenthesis removed from a port's net
+     - "32963 nets read: 1 unread" (8517 at the top), with the chain or
+       ``scan_in`` line behind it
+   * - top, tile 15's ``scan_dn_in[0]`` on a net of its own, on a TIEHI net,
+       or on its own ``scan_up_out[0]`` net
+     - tile 15 ("has 0 drivers", "comes from g_tile[10].u_tile_176 H", and
+       both halves for the loop)
+   * - top, tile 5's ``scan_up_in[3]`` on a net of its own
+     - column ("tile 4 scan_up_out[3] and tile 5 scan_up_in[3]")
+   * - top, tile 0's ``scan_up_in[0]`` moved onto ``scan_in[1]``'s buffered
+       net
+     - ``scan_in`` ("comes from port scan_in[1] through input323")
+   * - top, one flop's SI taken off chain 0; B of ``scan_out_gate_0`` moved
+       off ``scan_en``; ``scan_out_gate_0`` made an OR2x2; a flop of chain 0
+       given a cell name that the LEFs lack
+     - top chains (the last "pin SI of ... is not in the LEFs") and top flop
+       cover
+   * - top, one flop moved from chain 0 into chain 1
+     - shares ("167 to 170 flops")
+   * - top, A and B of ``scan_out_gate_0`` swapped
+     - none, as intended, because repair may swap them
+
+A cell name missing from the LEFs in the tile stops the tile's checks at the
+older "cell is known" line, before the chains, so the tracer's own miss was
+seen at the top only. The routed DEFs of the same pass trace as well, but
+there the tile's decode check fails, because a later optimization replaced
+``scan_turn_decode`` (``remap4175``, an INVx2, drives ``scan_turn``). The
+check is therefore meant for the placed DEF, which CI gives it. The chains'
+inversion and their order by location are not checked here. The shift
+simulation (``make scan-sim``) takes the inversion from the layout.
