@@ -6,6 +6,10 @@ work, by working concrete cases through it and keeping only the faults that a
 case could show. Cases R1 to R7 were found in the architecture plan, and
 cases S1 to S6 in the revised plan that the specification now states. The
 fixes below are those that the interface note and the specification carry.
+Cases T1 to T7 were found when the scan chains were changed to turn inside
+tile 15 (specification, Scan), by a review of the changed plan against the
+requirements that worked the shift, equivalence, hold, pin match and reset
+cases through it.
 
 Each row names the run that covers it. The testbench runs are selected by
 name (``+test=NAME``), and all twelve pass on the RTL (bench check of
@@ -162,3 +166,74 @@ levels and by the project's clock report, whose results the run records give.
        reaches its tiles ahead of the next start of event, and a write that
        shares a lane word with a start goes in first.
      - ``config``
+   * - T1
+     - Tile 3's ``tile_id`` is tied to 15 by mistake. Its selects turn the
+       chains too, so every block chain shortens to about 3,500 flops. The
+       tracer found eight paths and gave the shorter lengths to the shift
+       bench, which would then pass.
+     - medium
+     - The tracer requires the eight block chains to hold every scan flop
+       of the block (108,005), and fails otherwise. With tile 3 tied to 15
+       it reports 28,013 and fails; with tile 15 tied to 14 it finds no path
+       on any chain.
+     - ``make scan-sim`` (run record "Scan chains turned in tile 15")
+   * - T2
+     - Timing repair swaps the two inputs of a select pair, as it swapped
+       the inputs of two scan output gates of the top. A tracer that follows
+       pins by name then loses the chain.
+     - low
+     - The block tracer takes a select's data input as the partner of the
+       constant one, and the output gates on either input. The final trace
+       of the tile layout and the floorplan check stop with an error on an
+       unknown structure, so a swap cannot pass unseen.
+     - ``make scan-sim``, ``make check-floorplan``
+   * - T3
+     - The requirements ask for every tile-to-tile hop to run flop to flop
+       with no logic between, and ``scan_dn_in`` now reaches its first flop
+       through the AO22 in every tile.
+     - medium
+     - Kept, with the reason in the specification (Tile ports). The select
+       is on the shift path only: in functional operation the flop takes D,
+       and in shift the path has the 10 ns period. The alternative, a top
+       register on tile 15's clock leaf between its north pins, would add
+       an RTL register, a scan segment and a clock branch at the far end of
+       the column.
+     - tile sign-off slack in both modes (tile_signoff_5)
+   * - T4
+     - Inside tile 15 the turn path runs from the last flop of a north chain
+       through the select to the first flop of the south chain beside it, a
+       short path that can miss hold at FF, and ``tile_id`` reaches the same
+       pins through the decode.
+     - medium
+     - The tile is built with ``tile_id`` free, so both paths are timed and
+       repaired in every tile. At FF the turn paths hold by 19.9 ps or more,
+       the ``scan_dn_in`` paths by 14.3 ps and the ``tile_id`` paths by
+       12.8 ps, in both modes; at SS in the functional mode ``tile_id`` to
+       the chain heads has 68.4 ps of setup slack.
+     - tile_signoff_5 (its netlist and parasitics, timed through each
+       select)
+   * - T5
+     - The select cells move a few cells in placement, and the tree builder
+       answers with two more trunk stages: the tile pin to flop reads 179.9
+       to 195.8 ps at SS, with 1,087 flops over the 190 ps window.
+     - high
+     - The tree is built with a skew limit of 40 ps instead of 25, which
+       leaves the builder room beside its routing reserve. The tree has 8
+       levels again and reads 162.0 to 180.5 ps routed.
+     - ``make clock-report`` (run record "Tile clock tree")
+   * - T6
+     - Some stuck-at faults of the selects cannot be seen by a chain test:
+       a stuck-at-0 ``scan_turn`` or stuck-at-1 ``scan_pass`` in tiles 0 to
+       14, the B1 inputs there, and tile 15's ``scan_dn_in`` and
+       ``scan_up_out`` buffers.
+     - low
+     - None. A fault there leaves the functional logic and every chain
+       intact. The project measures no fault coverage.
+     - none
+   * - T7
+     - The four-state check after reset simulates the tiles' RTL by default,
+       which has no selects, so an unknown that they could carry to
+       ``scan_out`` would not show.
+     - low
+     - ``make xcheck`` also runs on the routed netlists of both levels.
+     - ``make xcheck`` (``xcheck-routed``)

@@ -148,3 +148,34 @@ After routing, with the flow's own extraction (run ``tile_final_2``):
 The figure that the specification judges is the flat block's, from the
 tile pin that the column tree drives, with sign-off's extraction
 (``make clock-report``, ``runs/own_checks.rst``).
+
+After the scan selects (run ``tile_final_3``)
+---------------------------------------------
+
+The scan selects that turn the chains in tile 15 add eleven cells after
+global placement, and legalization moves a few neighbours. With the same
+settings the builder then put the root at the pin and three INVx8 stages on
+the trunk to the tile's centre (x = 1, 18, 48 and 95 um) where the tree
+before had two (41 and 82 um). The tree grew from 8 to 10 levels:
+
+.. code-block:: text
+
+   tree, slow:  6666 flops, insertion 191.3 to 203.3 ps, mean 196.2, skew 12.0
+   final, slow: 6666 flops, insertion 179.9 to 195.8 ps, mean 187.4, skew 15.8, 1087 outside 150 to 190 ps
+
+The builder keeps 58 ps back for what routing may add (CTS-0911), more than
+the skew limit of 25 ps, so it had no room to spend and balanced by adding
+stages. Built from the same placed tile (experiments ``exp/*``, CTS only,
+4 threads), the stitching of the last pass gave 8 levels and a mean of
+187.0 ps at the tree; ``-no_timing`` gave 8 levels, 193.4 ps and 18.3 ps of
+skew; a longer ``-distance_between_buffers`` (60, 100 um) changed nothing;
+a skew limit of 40 ps gave 8 levels and 175.6 to 190.1 ps, and 67 ps gave
+172.1 to 192.9 ps with 20.8 ps of skew. The limit of 40 ps is kept, well
+inside the tile's 80 ps.
+
+After routing, with the flow's own extraction (run ``tile_final_3``):
+
+.. code-block:: text
+
+   slow: 6666 flops, insertion 162.0 to 180.5 ps, mean 170.2, skew 18.5, 0 outside 150 to 190 ps
+   fast: 6666 flops, insertion 108.3 to 127.6 ps, mean 117.1, skew 19.3

@@ -30,9 +30,21 @@ if {![llength $tiles]} {
 }
 
 # CONSTRAINTS
-# The mode that SDC_MODE names, with the clock tree built.
+# The mode that SDC_MODE names, with the clock tree built. The port budgets
+# count from a register at the mean clock arrival, which the constraints
+# pick from the registers that the design shows: the top's alone on the
+# model, every tile flop too when flat. Both views must time the same
+# budgets, so the flat view reads the constraints as the model view
+# resolved them, the reference register included, as the block's hand-off
+# constraints give them.
+set resolved $::env(SLACKS).sdc
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+if {$view eq "model"} {
+    read_sdc $::env(SDC)
+    write_sdc $resolved
+} else {
+    read_sdc $resolved
+}
 set_propagated_clock [all_clocks]
 
 # SLACKS

@@ -133,7 +133,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export TILE_HOOKS = $(HOOKS)
 export TILE_SDC = $(PROJECT_DIR)/constraints/iso_tile.sdc
-export HOLD_SLACK_MARGIN = 10
+# Every hop input carries about 40 ps of hold padding (constraints), so the
+# margin decides hundreds of buffers: at 10 ps the routed tile held 54.03%
+# against the 54% target, at 9 ps 361 cells fewer (runs/tile_signoff.rst).
+export HOLD_SLACK_MARGIN = 9
 
 # ROUTING AND FINISH
 # Filler cells of every threshold fill the rows, since each must match the
