@@ -179,3 +179,15 @@ After routing, with the flow's own extraction (run ``tile_final_3``):
 
    slow: 6666 flops, insertion 162.0 to 180.5 ps, mean 170.2, skew 18.5, 0 outside 150 to 190 ps
    fast: 6666 flops, insertion 108.3 to 127.6 ps, mean 117.1, skew 19.3
+
+With the hold margin at 9 ps (run ``tile_final_4``, run record "Scan chains
+turned in tile 15") placement and the tree are the same, and fewer hold
+buffers after the tree leave the routed tree at:
+
+.. code-block:: text
+
+   slow: 6666 flops, insertion 164.5 to 182.2 ps, mean 173.2, skew 17.6, 0 outside 150 to 190 ps
+   fast: 6666 flops, insertion 110.4 to 130.4 ps, mean 119.3, skew 20.0
+
+``make clock-report`` on the sign-off extraction of that tile and of the top
+built on it reads 158.9 to 178.2 ps from the tile pin at SS in every tile.
