@@ -393,14 +393,16 @@ test: cases-check
 # SIGN-OFF
 # Every level rebuilt to GDS and its views, the sign-off command on the tile
 # and then on the top, and the project's own checks. Each step runs even when
-# one before it failed, and the target fails if any did.
+# one before it failed, and the target fails if any did. RELEASE=1 runs the
+# sign-off command with its release bars, under which nothing may be open.
 .PHONY: signoff handoff handoff-sdc handoff-check top-abstract
 SIGNOFF_DIR := build/signoff
+SIGNOFF_FLAGS = -j $(THREADS)$(if $(RELEASE), --release)
 
 signoff: tile-final tile-views top-final
 	status=0; \
-	signoff run signoff/iso_tile.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
-	signoff run signoff/iso_top.toml -j $(THREADS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
+	signoff run signoff/iso_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
+	signoff run signoff/iso_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
 	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

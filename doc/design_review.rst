@@ -198,7 +198,7 @@ levels and by the project's clock report, whose results the run records give.
        register on tile 15's clock leaf between its north pins, would add
        an RTL register, a scan segment and a clock branch at the far end of
        the column.
-     - tile sign-off slack in both modes (tile_signoff_5)
+     - tile sign-off slack in both modes (tile_signoff_6)
    * - T4
      - Inside tile 15 the turn path runs from the last flop of a north chain
        through the select to the first flop of the south chain beside it, a
@@ -206,12 +206,12 @@ levels and by the project's clock report, whose results the run records give.
        pins through the decode.
      - medium
      - The tile is built with ``tile_id`` free, so both paths are timed and
-       repaired in every tile. At FF the turn paths hold by 19.9 ps or more,
-       the ``scan_dn_in`` paths by 14.3 ps and the ``tile_id`` paths by
-       12.8 ps, in both modes; at SS in the functional mode ``tile_id`` to
-       the chain heads has 68.4 ps of setup slack.
-     - tile_signoff_5 (its netlist and parasitics, timed through each
-       select)
+       repaired in every tile. At FF the turn paths hold by 20.4 ps or more,
+       the ``scan_dn_in`` paths by 13.8 ps and the ``tile_id`` paths by
+       5.1 ps, in both modes; at SS in the functional mode ``tile_id`` to
+       the chain heads has 97.3 ps of setup slack.
+     - tile_signoff_6 (its netlist, parasitics and applied constraints,
+       timed through each select)
    * - T5
      - The select cells move a few cells in placement, and the tree builder
        answers with two more trunk stages: the tile pin to flop reads 179.9

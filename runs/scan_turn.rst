@@ -34,7 +34,7 @@ Figure                          Before (second pass)    After (tile_final_4,
 Block chains                    13,496 to 13,513 flops  13,496 to 13,513 flops
 Models against flat, SS and FF  37.9 ps on the loop     4.8 ps (setup), 3.9 ps
                                 pins, 8.4 elsewhere     (hold), both modes
-Turn path hold at FF, tile      (none)                  19.9 ps or more
+Turn path hold at FF, tile      (none)                  20.4 ps or more
 Tile cells                      36,163                  35,874
 =============================== ======================= =======================
 
