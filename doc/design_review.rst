@@ -102,9 +102,9 @@ levels and by the project's clock report, whose results the run records give.
      - The tile tree is built to 170 ps with at most 30 ps of skew (flops at
        155 to 185 ps), and the window is checked on every flop.
      - ``make clock-report`` on the routed block at SS and FF. The tile's
-       tree of SLVT inverters behind ICGx5 gates lands at 161.8 to 180.0 ps
-       from the tile pin at SS, with at most 17.4 ps of skew in a tile
-       (``runs/tile_clock_tree.rst``)
+       tree of SLVT inverters behind ICGx5 gates lands at 158.9 to 178.5 ps
+       from the tile pin at SS, with at most 18.8 ps of skew in a tile
+       (top_signoff_5, run record "Tile clock tree")
    * - S1
      - An entry that a collision moves three positions earlier also ends
        three positions earlier, and the second entry starts where the first

@@ -10,20 +10,60 @@ place, clock, power and time the block. The behaviour at the ports is
 specified in *Tocantins-ISO interface*, and the structure, floorplan and
 clocking in *Tocantins-ISO specification*.
 
-The sizes and delays below are measured on the routed block, each with the
-run or check that gave it; the run records in the repository hold the
-details.
+The sizes and delays below are measured on the routed block of release
+1.0, each with the run or check that gave it: the layouts of runs
+tile_final_4 and top_final_4, the sign-off runs tile_signoff_6 and
+top_signoff_5 and the project's checks on them. The run records in the
+repository hold the details.
 
 Outline
 -------
 
-The block is 210.816 um wide and 882.90 um tall (routed, run top_final_2), with the tile column
-above a band of top-level logic and a clock strip along the west side. Every
-port sits on the south edge, and ``clk`` enters at the south-west corner. The
-exact pin positions and layers come with the block's LEF.
+The block is 210.816 um wide and 882.90 um tall. The sixteen tiles stand in
+one column above a band of top-level logic, with a clock strip of standard
+cell rows along the west side of the column. Every port sits on the south
+edge of the band, and ``clk`` enters at the south-west corner, at the foot of
+the clock strip. The pin positions and layers are those of the block's LEF,
+which ``make handoff-check`` holds to the routed DEF pin by pin.
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply grid, so no
-chip wiring can cross it. The chip's supply joins the block's M9 straps.
+chip wiring can cross it.
+
+Abutment
+--------
+
+The tiles are identical and placed upright, so the north pins of tile k meet
+the south pins of tile k+1 straight across the channel.
+
+.. list-table:: Column geometry (top_final_4)
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Value
+     - Why
+   * - tile
+     - 203.04 x 50.76 um
+     - the outline for 54% utilization, four to one
+   * - tile pitch
+     - 54.00 um
+     - a multiple of 2.16 um: whole row pairs and M4 tracks
+   * - channel between tiles
+     - 3.24 um
+     - plain, no cells (limit 10 um)
+   * - tile height
+     - 188 rows of 0.27 um
+     - an even count, so both edges carry the same rail
+   * - tile width
+     - 470 x 0.432 um
+     - whole sites (0.054 um) and M5 tracks (0.048 um)
+
+Each edge has 261 signal pins on M5, each north pin at the same x offset as
+its south partner. ``make pin-match`` checks every pin of the tile's LEF
+against its partner and every abutting pair of tiles in the routed top:
+every pin matches, on one net with its partner and wired straight across the
+channel. Tile 15's north pins are left open, but for ``dn_in_*``,
+``nbr_n_in_*`` and ``scan_dn_in``, which the top ties low.
 
 Ports
 -----
@@ -103,49 +143,113 @@ Clock
 -----
 
 The block has a single clock domain. The clock enters at the south-west
-corner and reaches every flop through a balanced tree in the clock strip and
-a tree inside each tile.
+corner, runs up the clock strip in a balanced column tree to one pin on the
+west edge of each tile, and reaches every flop through the tile's own tree.
 
-.. list-table:: Clock figures at SS
+.. list-table:: Clock figures (``make clock-report`` on top_signoff_5)
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 46 18 18 18
 
    * - Figure
      - Limit
-     - Measured (``make clock-report``)
+     - SS
+     - FF
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 470.7 to 491.6 ps
+     - 466.1 to 488.4 ps
+     - 319.4 to 345.1 ps
    * - tile ``clk`` pin to every flop of the tile
-     - 150 to 190 ps
-     - 161.8 to 180.0 ps
+     - 150 to 190 ps (SS)
+     - 158.9 to 178.5 ps
+     - 107.8 to 130.4 ps
    * - mean arrival at the block's registers
      - \-
-     - 479.1 ps; the top's registers 0.4 ps before it (7.1 ps at FF)
+     - 476.0 ps
+     - 329.9 ps
+   * - the top's registers against that mean
+     - \-
+     - +4.7 ps
+     - +0.8 ps
    * - skew within a tile
      - 80 ps
-     - 17.4 ps
+     - 18.8 ps
+     - 22.1 ps
    * - skew across the block
      - 100 ps
-     - 21.0 ps
+     - 22.3 ps
+     - 25.7 ps
 
-The correlator top balances its six blocks and their link receivers to
-595 ps. Since the port budgets count from the mean arrival, each hand-off
-constraint file takes its port delays from a register at the mean arrival
-of its corner (``-reference_pin``), so that the files can be read without
-our sign-off set-up. The block's mean arrival is 479.1 ps at SS and
-334.3 ps at FF in the flat block (``make clock-report``).
+The correlator balances its six blocks to one arrival at their registers,
+within the 595 ps that the clock may take to the farthest flop. The figure to
+balance to is the block's mean arrival: 476.0 ps at SS and 329.9 ps at FF
+from the ``clk`` pin. The port budgets count from that mean, and each
+hand-off constraint file names the register whose arrival stands for it
+(``-reference_pin``).
 
 Supply
 ------
 
-VDD and VSS are taken from the block's M9 straps, which cover the whole block.
-The static IR drop is limited to 3% per rail from those straps down to the
-cells, shared as 2% in the top's grid and 1% inside each tile. Any drop in the
-chip's grid above the M9 straps is outside this budget. The sign-off runs
-(tile_signoff_4, top_signoff_4) measured 0.41% (VDD) and 0.32% (VSS) in the
-tile and 1.47% and 1.30% in the top on the workload at TT, where the block
-draws 120 mW.
+VDD and VSS are taken from the block's M9 straps, which cover the whole
+block; the chip's grid joins them from above. The static IR drop is limited
+to 3% a rail from those straps down to the cells, shared as 2% in the top's
+grid and 1% inside each tile. The sign-off runs measured the drops below on
+the workload at TT. Any drop in the chip's grid above the M9 straps comes on
+top.
+
+.. list-table:: Static IR drop and power (sign-off, workload, TT)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - VDD
+     - VSS
+     - Power
+   * - tile, from its M5 pins (tile_signoff_6)
+     - 0.38%
+     - 0.39%
+     - 7.20 mW
+   * - block, from the M9 straps (top_signoff_5)
+     - 1.44%
+     - 1.27%
+     - 119.1 mW
+
+Timing the block
+----------------
+
+The block has no timing model of its own. The chip times it from the
+block's routed netlist and SPEF, with each tile instance as the tile's
+Liberty model at SS, TT or FF, and with the block's constraint file of the
+mode and corner. On the sign-off run of the top (top_signoff_5) every
+path meets timing at every corner in both modes:
+
+.. list-table:: Block slack on the tile models (top_signoff_5)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +200.9
+     - +308.9
+     - +339.1
+   * - hold, func
+     - +30.7
+     - +17.1
+     - +9.5
+
+The models agree with flat timing of the whole block (the top's and every
+tile's netlist and parasitics) on every tile-boundary pin. ``make
+flat-timing`` compares the worst setup and hold slack through each of the
+8,432 tile pins: within 4.8 ps (setup) and 3.9 ps (hold) at SS and FF, in
+the functional and the shift mode, against a limit of 10 ps. Both views are
+timed with the same constraints, those that the model view resolves, as in
+the hand-off files. No scan path leaves a tile and enters it again, since
+tile 15 turns its chains inside itself.
+
+Inside the tiles, hold at FF was judged by the tile's own sign-off run
+(+6.8 ps), and the flat block was compared at the tile pins only.
 
 Reset
 -----
@@ -179,20 +283,45 @@ sections of the interface note give the formats and every register.
 Scan
 ----
 
-With ``scan_en`` high the block's flops form eight chains from ``scan_in[i]``
-to ``scan_out[i]``, of 13,496 to 13,513 flops, which shift at up to 100 MHz.
-One load takes about 135 us. A chain inverts or not by its length, as the
-layout flow records it. ``scan_en`` must be low in functional
-mode.
+Every flop is a scan flop, and with ``scan_en`` high they form eight chains
+from ``scan_in[i]`` to ``scan_out[i]``. Chain i runs up through north chain i
+of tiles 0 to 15, turns inside tile 15, runs down through south chain i of
+tiles 15 to 0, then through 168 or 169 of the top's registers and an AND
+gate with ``scan_en`` to ``scan_out[i]``. ``scan_out`` is therefore low
+while ``scan_en`` is low.
+
+.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_5)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - chains
+     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
+   * - length
+     - 13,496 to 13,513 flops (chain 0: 13,496; 1: 13,497; 2: 13,496; 3:
+       13,513; 4: 13,497; 5: 13,496; 6: 13,497; 7: 13,513), 108,005 in all
+   * - inversion
+     - chains 1, 3, 4, 6 and 7 invert, since SDFH flops have only an
+       inverted output
+   * - shift rate
+     - up to 100 MHz (10 ns period, timed in the shift mode)
+   * - one load
+     - 13,513 cycles, 135 us at 100 MHz
+
+``scan_en`` is held low in functional operation. It may change only while
+the clock runs at the shift rate, at or after a rising edge of ``clk`` and
+at least 9.6 ns before the next one, since synthesis and layout time its
+paths over ten functional cycles (run record "Scan enable rule"). Both
+testbenches assert that rule. The shift mode's constraint files give every
+other port 4.0 ns of input and output delay.
 
 Views
 -----
 
-The views below are handed over. The tiles are timed by their Liberty models
-in the top's netlist, and no timing model of the whole block is planned. The
-chip therefore times the block from its netlist and SPEF with the tile's
-Liberty models, which must agree with flat timing within 10 ps on every
-tile-boundary path at SS and FF.
+The views below are handed over. The block has no timing model of its own,
+and the tile's Liberty models stand in the block's netlist (see Timing the
+block).
 
 .. list-table:: Hand-off views (``make handoff``)
    :header-rows: 1
@@ -245,9 +374,18 @@ period and leave no endpoint unconstrained. All twelve passed on the last
 pass (run handoff_check_1, run record "Hand-off views from a clean
 checkout").
 
-Both levels give SIGNOFF PASS. The block is not signed off as a whole,
-because the tile's models read up to 37.9 ps less slack than flat timing on
-the scan loop at the north end (tile 15's up chains turning into its own
-down chains), against the 10 ps allowed; on every other tile-boundary pin
-they agree within 8.4 ps. The models are pessimistic there, so timing the
-block on them stays safe; the run records give the details.
+Not checked
+-----------
+
+- The GDS against the LEF beyond the pins, and LEF obstructions. DRC ran on
+  the windows that the sign-off command draws, not on the whole die.
+- The SPEF files, beyond their use in sign-off and in flat timing. The kit
+  has one set of extraction rules, so the three files of a level are equal.
+- The Liberty models' arcs one by one. They were judged through the block
+  against flat timing at SS and FF, at the tile pins; the TT model was only
+  read and its pins and corner checked.
+- Hold inside the tiles in the flat block, and the chip's own grid above the
+  M9 straps.
+- Fault coverage of the scan chains. The chains were shifted in simulation,
+  without delays.
+- Power with glitches: the activity comes from a run without cell delays.

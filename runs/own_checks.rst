@@ -205,3 +205,41 @@ there the tile's decode check fails, because a later optimization replaced
 check is therefore meant for the placed DEF, which CI gives it. The chains'
 inversion and their order by location are not checked here. The shift
 simulation (``make scan-sim``) takes the inversion from the layout.
+
+Checks on the final layouts (tile_signoff_6, top_signoff_5)
+------------------------------------------------------------
+
+The project's checks ran on the netlists and parasitics that the whole
+sign-off runs tile_signoff_6 and top_signoff_5 left, with ``make pin-match
+vt-mix clock-report flat-timing scan-sim xcheck worst-paths``. Every check
+passed:
+
+=================== ========================================================= =======
+Check               Result                                                    Verdict
+=================== ========================================================= =======
+pin-match           261 pins a side, every pair of abutting tiles on one net, pass
+                    wired straight across the channel
+vt-mix              SLVT 6.1% (tile), 1.8% (top), 6.1% (block); tile          pass
+                    utilization 53.79%
+clock-report        insertion 466.1 to 488.4 ps at SS; tile pin to flop 158.9 pass
+                    to 178.5 ps at SS in every tile; skew at most 18.8 ps in
+                    a tile (22.1 at FF) and 22.3 ps in the block (25.7 at
+                    FF); the top's registers 4.7 ps (SS) and 0.8 ps (FF)
+                    after the block's mean arrival
+flat-timing         8,432 tile pins at SS and FF in the func and shift        pass
+                    modes, within 4.8 ps (setup) and 3.9 ps (hold)
+scan-sim            eight chains of 13,496 to 13,513 flops, all 108,005 scan  pass
+                    flops, shift 128 bits each through the AND gates
+xcheck              out_valid and scan_out known from cycle 2, on the RTL,    pass
+                    on the synthesized top and on the routed levels
+worst-paths         every group of the tile timed; worst from a register      pass
+                    +46.8 ps (window stage 9 to 10)
+=================== ========================================================= =======
+
+The flat-timing check now times both views on the constraints that the
+model view resolves (run record "Scan chains turned in tile 15"). Before
+that change, on the same layouts, it read a 13.1 ps hold difference on tile
+0's ``scan_up_in`` at SS, which came from the two views picking different
+registers for the port budgets' mean arrival. With the typical tile model
+in place of the slow one, the check fails on every tile (182.1 ps on the
+lane pins), as it must.

@@ -34,3 +34,10 @@ top_signoff_4,top,signoff,188.5,0,6.9,0,0,829,SIGNOFF PASS (recorded) on top_fin
 make_signoff_clean,both,signoff,188.5,0,6.4,0,0,,make signoff in a clean clone of 05a7b0f: SIGNOFF PASS on both levels with recorded figures matched; every project check passes but flat-timing (north scan loop); exit 2; 111 min
 handoff_check_1,both,hand-off check,,,,,,,make handoff-check on the views of tile_signoff_4 and top_signoff_4: LEF and Liberty pass; all 12 SDC pass once written in ps (the applied files in ns read a 1 ps clock)
 synth_sizes,both,synthesis,,,,,,4237,make synth at a07d9fb on 3 threads: tile netlist identical to synth_d12 (29122 cells); top 3711 cells besides the 16 tiles (3692 in synth_top) with tile 15's scan_dn_in tied low
+tile_final_3,tile,final,30.0,0,7.8,,0,5392,scan selects turn the chains in tile 15; tree skew limit 40 ps; insertion 162.0 to 180.5 ps at SS (flow extraction); 54.03% routed
+tile_signoff_5,tile,signoff,40.3,0,8.0,,0,5360,SIGNOFF PASS (recorded) on tile_final_3; utilization 54.03% over the 54% target; superseded by tile_signoff_6
+tile_final_4,tile,final,37.1,0,5.9,,0,5368,as tile_final_3 with a hold margin of 9 ps: 361 cells fewer; insertion 164.5 to 182.2 ps at SS (flow extraction)
+tile_signoff_6,tile,signoff,47.3,0,6.8,,0,5336,SIGNOFF PASS (recorded); 53.79% utilization; IR 0.39%; 7.20 mW; mutants 29/30 and 17/20; 33 min on 8 threads
+top_final_4,top,final,200.9,0,9.5,0,0,836,tile 15's scan_dn_in tied low and its scan_up_out open; built on tile_final_4; top registers +4.7 ps (SS) and +0.8 ps (FF) from the block's mean
+top_signoff_5,top,signoff,200.9,0,9.5,0,0,836,SIGNOFF PASS (recorded) on top_final_4; IR 1.44%; 119.1 mW; mutants 26/30 and 17/20; 38 min on 14 threads
+own_checks_final,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths on tile_signoff_6 and top_signoff_5: all pass; models within 4.8 ps of flat timing in both modes

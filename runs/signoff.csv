@@ -19,15 +19,15 @@ iso_top,bench_cycles,4408
 iso_top,bench_event_interval_cycles,150
 iso_top,bench_latency_cycles,108
 iso_top,bench_latency_spread_cycles,0
-iso_top,cell_area_um2,829.369
+iso_top,cell_area_um2,836.469
 iso_top,core_area_um2,184949
 iso_top,die_area_um2,186129
 iso_top,excepted_endpoints,0
 iso_top,exceptions,2
-iso_top,hold_slack_ns,0.006889
+iso_top,hold_slack_ns,0.009484
 iso_top,period_ns,1
-iso_top,power_mw,120.005
-iso_top,setup_slack_ns,0.188462
-iso_top,synth_cells,3692
-iso_top,timed_endpoints,13616
-iso_top,wire_length_um,55586.7
+iso_top,power_mw,119.133
+iso_top,setup_slack_ns,0.200932
+iso_top,synth_cells,3711
+iso_top,timed_endpoints,13600
+iso_top,wire_length_um,55816

@@ -229,3 +229,61 @@ router's figures. The script failed, as it must, on a copy of the netlist
 with ``u_merge`` renamed (144 registers in no group, and the merge group
 empty) and on a missing parasitics file. Hold paths and the TT and FF
 corners were not reported.
+
+Sign-off with the scan turn (tile_signoff_6)
+--------------------------------------------
+
+The tile of run tile_final_4 holds the scan selects that turn the chains in
+tile 15, the tree built with a skew limit of 40 ps and the hold margin of
+9 ps (run records "Scan chains turned in tile 15" and "Tile clock tree").
+The whole run on 8 threads took 33 minutes and was recorded:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   figures: ... cell_area_um2=5335.7 power_mw=7.1956 setup_slack_ns=0.047255 hold_slack_ns=0.006796
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+==================  =============  =============  =============
+Slack (ps)          SS             TT             FF
+==================  =============  =============  =============
+setup, func         +47.3          +163.8         +218.8
+hold, func          +22.5          +13.8          +6.8
+setup, shift        +4558.1        +4663.8        +4718.8
+hold, shift         +22.5          +13.8          +6.8
+==================  =============  =============  =============
+
+The placement check gives 35,874 cells of 5,335.7 um2 and, with the well
+taps, 53.79% of the core. The drop is 0.38% on VDD and 0.39% on VSS (limit
+1%), power on the workload at TT 7.20 mW, and the die goal of 10,306.4 um2
+holds (10,306.3 um2). The mutant check with the revised benches caught 29
+of 30 and 17 of 20 (run record "Mutants").
+
+``make worst-paths`` on this run, worst path of each group at SS in the
+functional mode (cells after the launching register, buffers and
+inverters in parentheses):
+
+==========================================  ==========  ==========
+Group                                       Slack (ps)  Cells
+==========================================  ==========  ==========
+window stage, first half (``held_*``)       +46.8       18 (3)
+window stage, second half (``entry_out_*``) +49.7       19 (2)
+decision (``u_decide``)                     +59.1       22 (2)
+16-input sorter (``u_sort16``)              +64.8       23 (4)
+merge (``u_merge``)                         +78.1       20 (3)
+window chain injector                       +86.1       19 (5)
+configuration (``u_config``)                +86.7       22 (3)
+4-input sorter (``u_sort4``)                +85.3       20 (3)
+capture (``u_capture``)                     +138.3      15 (6)
+result chain                                +264.2      12 (1)
+clock gate enables                          +360.8      5 (3)
+window stage stream registers               +502.6      5 (5)
+neighbour exchange                          +507.3      7 (5)
+for comparison: from ``tile_id[1]``         +53.6       13 (6)
+==========================================  ==========  ==========
+
+The window stages and the sorter's compare-exchange layers remain the tight
+internal paths, now with 46.8 ps and more at SS.

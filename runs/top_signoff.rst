@@ -116,3 +116,36 @@ The worst hold slack, 6.9 ps at FF on a link input with its minimum input
 delay of 0, is again the least margin of the run. The mutant check drew
 other mutants than before (26 of 30 caught against 27 before); its
 survivors are listed in its report and were not worked here.
+
+The fifth whole run (top_signoff_5) judged the block of run top_final_4,
+built on the tile of tile_final_4, with tile 15's ``scan_dn_in`` tied low
+and its chains turned inside it. On 14 threads with --record it passed
+every check that applies in 38 minutes::
+
+    PASS  drc          3 of 3 items passed, 2287 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+==========================  ==================================================
+Figure                      Value
+==========================  ==================================================
+setup, func, SS / TT / FF   +200.9 / +308.9 / +339.1 ps
+hold, func, SS / TT / FF    +30.7 / +17.1 / +9.5 ps
+setup, shift, SS            +5600.9 ps
+worst setup path, SS        scan_in[6] to tile 0's scan_up_in[6]
+worst hold path, FF         within u_link_rx1's deskew line
+register clock slew, TT     20.5 ps
+port register skew, SS      2.2 ps
+IR drop                     1.44% VDD, 1.27% VSS (limit 2%)
+power, workload at TT       119.1 mW
+coverage                    99.5% of lines, 98.8% of branches
+mutants, all / control      26 of 30 / 17 of 20
+DRC                         0 markers beyond the 14 stock classes (155,902 in
+                            them), on 392 of 1,958 windows
+levels                      the tile's report (tile_signoff_6) says PASS
+==========================  ==================================================
+
+The survivors of the mutant draw are those of run record "Mutants"; the
+benches caught control mutant 91 this time.
