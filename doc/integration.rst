@@ -357,8 +357,9 @@ block).
      - built
 
 ``make handoff`` builds all of them from a clean checkout of the repository
-and the installed tools, in about 9 minutes on 8 threads, under
-``build/handoff`` (run record "Hand-off views from a clean checkout"). The
+and the installed tools, in about 9 minutes on 8 threads, or in about 3
+minutes after ``make signoff``, under ``build/handoff`` (run record
+"Hand-off views from a clean checkout"). The
 constraints are those that the sign-off command applied, with each port
 delay's reference pin resolved to a register at the mean arrival, so they
 can be read without our sign-off set-up.
@@ -370,9 +371,9 @@ or procedure of our set-up. ``make handoff`` checks this on every file and
 reads each in the router's timer on the released netlist with the kit's
 Liberty of its corner (at the top also the tile's LEF and model), where it
 must match every object, give back the 1000 ps (func) or 10000 ps (shift)
-period and leave no endpoint unconstrained. All twelve passed on the last
-pass (run handoff_check_1, run record "Hand-off views from a clean
-checkout").
+period and leave no endpoint unconstrained. All twelve passed on release
+1.0, with the LEF, Liberty and pin match checks (run record "Hand-off views
+from a clean checkout", Release 1.0).
 
 Not checked
 -----------

@@ -1,6 +1,64 @@
 Hand-off views from a clean checkout
 ====================================
 
+Release 1.0 (commit 3e1164d)
+----------------------------
+
+``make handoff THREADS=14`` ran in the fresh clone of commit 3e1164d right
+after its release run of ``make signoff`` (run record "make signoff from a
+clean checkout"), so it reused that run's layouts and views. It wrote the
+block's LEF, ran the sign-off command's parasitics and slack checks on both
+levels, copied the views to ``build/handoff``, wrote the twelve constraint
+files standalone and checked every view. It took 3 minutes 23 seconds and
+ended with exit 0:
+
+.. code-block:: text
+
+   LEF CHECK PASS iso_tile   (530 LEF pins, 530 DEF pins, 602 shapes, outline 203.04 x 50.76 um)
+   LEF CHECK PASS iso_top    (218 LEF pins, 218 DEF pins, 226 shapes, outline 210.816 x 882.9 um)
+   PIN MATCH PASS            (the released tile LEF against the block's routed DEF)
+   LIBERTY CHECK PASS        (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C; 29 pins and buses each)
+   HAND-OFF CHECK PASS       (12 SDC files, each read with check_setup clean; the top's with 2 accepted notes)
+
+.. list-table:: What was checked on each view (release 1.0)
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Checked
+     - Not checked
+   * - LEF
+     - every pin's name, direction, use, layer and shapes against the
+       routed DEF, and the outline against its die area, at both levels;
+       the tile's pins against every abutting pair in the block
+     - obstructions, and the GDS against the LEF
+   * - Liberty
+     - process, voltage and temperature of each corner against the kit's
+       libraries of that corner; units alike in all three; every pin and
+       bus against the tile netlist
+     - the timing arcs one by one (judged through the block against flat
+       timing at SS and FF, ``make flat-timing``)
+   * - SDC
+     - only SDC commands and object queries, no path or command of the
+       machine's sign-off set-up; read by the router's timer on the
+       released netlist with the kit's Liberty of the corner (at the top
+       also the tile's LEF and model) with no unmatched object, the clock
+       read back at 1000 ps (func) or 10000 ps (shift), and no unconstrained
+       endpoint by ``check_setup``
+     - other timers
+   * - netlist, SPEF, GDS
+     - the files that sign-off judged (same run); the GDS passed the
+       sign-off command's DRC and LVS in the release run
+     - the SPEF files by any other extractor
+
+The two accepted notes at the top are the timer's warnings that tile pins
+tied to a constant or driven together may switch as one inside the tile's
+model (``tools/timer_lines.txt``), which concern the model, not the
+constraints.
+
+Earlier runs
+------------
+
 ``make handoff THREADS=8`` ran in a fresh clone of commit b358a18 with an
 empty ``build/`` folder. It synthesized both levels, took the tile and then
 the block to GDS, wrote the tile's LEF and Liberty at SS, TT and FF from

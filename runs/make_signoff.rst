@@ -1,6 +1,66 @@
 make signoff from a clean checkout
 ==================================
 
+Release run (commit 3e1164d)
+----------------------------
+
+``make signoff RELEASE=1 THREADS=14`` ran in a fresh clone of commit
+3e1164d (release 1.0), with an empty ``build/`` folder and an empty
+``HOME``. It synthesized both levels, took the tile to GDS and its views at
+8 layout threads, took the block to GDS, ran the sign-off command with its
+release bars (``--release``, under which nothing may be open) on the tile
+and then on the top, without ``--record``, so that every figure was compared
+with ``runs/signoff.csv``, and then the project's checks. It took 80
+minutes 22 seconds and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PIN MATCH PASS
+   VT MIX PASS
+   CLOCK REPORT PASS at SS
+   CLOCK REPORT PASS at FF
+   FLAT TIMING PASS at SS in func mode
+   FLAT TIMING PASS at FF in func mode
+   FLAT TIMING PASS at SS in shift mode
+   FLAT TIMING PASS at FF in shift mode
+   SCAN CHAINS PASS: 8 block chains
+   SCAN PASS: 8 chains shifted 13641 cycles
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   WORST PATHS PASS
+
+Both reports give ``"release": true``. The clean build gave the same
+synthesized netlists and final DEFs as the build that runs tile_signoff_6
+and top_signoff_5 judged (equal once date lines are left out), and every
+figure of the README's table came out the same:
+
+==============================  ====================  ====================
+Figure                          README                Release run
+==============================  ====================  ====================
+tile setup SS / hold FF         +47.3 / +6.8 ps       +47.3 / +6.8 ps
+top setup SS / hold FF          +200.9 / +9.5 ps      +200.9 / +9.5 ps
+IR drop, tile / top             0.39% / 1.44%         0.39% / 1.44%
+power, tile / block             7.20 / 119.1 mW       7.20 / 119.1 mW
+tile utilization                53.79%                53.79%
+tile pin to flop, SS            158.9 to 178.5 ps     158.9 to 178.5 ps
+block insertion, SS             466.1 to 488.4 ps     466.1 to 488.4 ps
+models against flat timing      4.8 / 3.9 ps          4.8 / 3.9 ps
+mutants, top / tile             86.7%, 85% / 96.7%,   86.7%, 85% / 96.7%,
+                                85%                   85%
+==============================  ====================  ====================
+
+With SIGNOFF PASS at both levels under the release bars, every project check
+passing and ``signoff/pending`` empty, the design is signed off at this
+commit. The run shared the machine with a CI run for its first 11 minutes.
+
+Second full pass (commit 05a7b0f)
+---------------------------------
+
 ``make signoff THREADS=8`` ran in a fresh clone of commit 05a7b0f, with an
 empty ``build/`` folder and an empty ``HOME``. It synthesized both levels,
 took the tile to GDS and its views, took the block to GDS, ran the sign-off

@@ -41,3 +41,6 @@ tile_signoff_6,tile,signoff,47.3,0,6.8,,0,5336,SIGNOFF PASS (recorded); 53.79% u
 top_final_4,top,final,200.9,0,9.5,0,0,836,tile 15's scan_dn_in tied low and its scan_up_out open; built on tile_final_4; top registers +4.7 ps (SS) and +0.8 ps (FF) from the block's mean
 top_signoff_5,top,signoff,200.9,0,9.5,0,0,836,SIGNOFF PASS (recorded) on top_final_4; IR 1.44%; 119.1 mW; mutants 26/30 and 17/20; 38 min on 14 threads
 own_checks_final,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths on tile_signoff_6 and top_signoff_5: all pass; models within 4.8 ps of flat timing in both modes
+ci_release,both,ci,,,,,,,.ci/run on a clean clone of 3e1164d with an empty HOME: exit 0 in 11 min 15 s (sharing the machine with the release run)
+make_signoff_release,both,signoff,200.9,0,6.8,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of 3e1164d: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 80 min 22 s
+handoff_release,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, Liberty and 12 SDC checks pass; exit 0; 3 min 23 s

@@ -96,7 +96,7 @@ setting (late arrivals, derates included):
 
 The clock gate that drives its 16 flops takes 45 to 50 ps, the largest
 single stage, and the flops that no gate drives are balanced to it by a
-second leaf buffer. The builder reports (CTS-0968) that with M5 as both
+second leaf buffer. The builder reports that with M5 as both
 the top layer and the supply layer it keeps trunks short, so the tree
 needs four branching levels above the leaves. Two remedies follow from
 that path: a stronger gate, and stages that cost less than a buffer. Each
@@ -163,7 +163,7 @@ before had two (41 and 82 um). The tree grew from 8 to 10 levels:
    tree, slow:  6666 flops, insertion 191.3 to 203.3 ps, mean 196.2, skew 12.0
    final, slow: 6666 flops, insertion 179.9 to 195.8 ps, mean 187.4, skew 15.8, 1087 outside 150 to 190 ps
 
-The builder keeps 58 ps back for what routing may add (CTS-0911), more than
+The builder keeps 58 ps back for what routing may add, more than
 the skew limit of 25 ps, so it had no room to spend and balanced by adding
 stages. Built from the same placed tile (experiments ``exp/*``, CTS only,
 4 threads), the stitching of the last pass gave 8 levels and a mean of
