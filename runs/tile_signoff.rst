@@ -266,24 +266,24 @@ of 30 and 17 of 20 (run record "Mutants").
 functional mode (cells after the launching register, buffers and
 inverters in parentheses):
 
-==========================================  ==========  ==========
-Group                                       Slack (ps)  Cells
-==========================================  ==========  ==========
-window stage, first half (``held_*``)       +46.8       18 (3)
-window stage, second half (``entry_out_*``) +49.7       19 (2)
-decision (``u_decide``)                     +59.1       22 (2)
-16-input sorter (``u_sort16``)              +64.8       23 (4)
-merge (``u_merge``)                         +78.1       20 (3)
-window chain injector                       +86.1       19 (5)
-configuration (``u_config``)                +86.7       22 (3)
-4-input sorter (``u_sort4``)                +85.3       20 (3)
-capture (``u_capture``)                     +138.3      15 (6)
-result chain                                +264.2      12 (1)
-clock gate enables                          +360.8      5 (3)
-window stage stream registers               +502.6      5 (5)
-neighbour exchange                          +507.3      7 (5)
-for comparison: from ``tile_id[1]``         +53.6       13 (6)
-==========================================  ==========  ==========
+===========================================  ==========  ======
+Group                                        Slack (ps)  Cells
+===========================================  ==========  ======
+window stage, first half (``held_*``)        +46.8       18 (3)
+window stage, second half (``entry_out_*``)  +49.7       19 (2)
+decision (``u_decide``)                      +59.1       22 (2)
+16-input sorter (``u_sort16``)               +64.8       23 (4)
+merge (``u_merge``)                          +78.1       20 (3)
+4-input sorter (``u_sort4``)                 +85.3       20 (3)
+window chain injector                        +86.1       19 (5)
+configuration (``u_config``)                 +86.7       22 (3)
+capture (``u_capture``)                      +138.3      15 (6)
+result chain                                 +264.2      12 (1)
+clock gate enables                           +360.8      5 (3)
+window stage stream registers                +502.6      5 (5)
+neighbour exchange                           +507.3      7 (5)
+for comparison: from ``tile_id[1]``          +53.6       13 (6)
+===========================================  ==========  ======
 
 The window stages and the sorter's compare-exchange layers remain the tight
 internal paths, now with 46.8 ps and more at SS.
