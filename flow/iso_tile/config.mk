@@ -112,7 +112,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 # gives the builder stages of half a buffer, 6 ps more (181 to 196 ps,
 # runs/tile_clock_tree.rst). Delay cells at the root make up what the tree
 # alone lacks, should it come out below the aim. A skew limit of 25 ps left
-# the builder no room beside the 58 ps it keeps back for routing (CTS-0911),
+# the builder no room beside the 58 ps it keeps back for routing (its report),
 # and once the scan selects had moved a few cells it balanced the tree with
 # two more trunk stages, 196 ps mean at SS against 182 ps with a limit of
 # 40 ps (the skew itself 12 and 15 ps).
