@@ -395,7 +395,7 @@ test: cases-check
 # and then on the top, and the project's own checks. Each step runs even when
 # one before it failed, and the target fails if any did. RELEASE=1 runs the
 # sign-off command with its release bars, under which nothing may be open.
-.PHONY: signoff handoff handoff-sdc handoff-check top-abstract
+.PHONY: signoff handoff handoff-sdc handoff-check lef-pins top-abstract
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS = -j $(THREADS)$(if $(RELEASE), --release)
 
@@ -492,11 +492,20 @@ check_sdc = { $(call timer,scripts/sdc_timer.tcl,$(call handoff_log,$(1),$(2),$(
   $(PYTHON) scripts/check_sdc.py --log $(call handoff_log,$(1),$(2),$(3),check).log --accepted tools/timer_lines.txt \
     --period clk=$(mode_period_$(2)) $(call handoff_sdc,$(1),$(2),$(3)) || status=1; };
 
+# Both LEFs must also keep every pin of release 1.0 in name, layer and
+# place, so that a new release drops into the chip's floorplan. The tables
+# were written once from the release 1.0 LEFs by lef_pins.py write and are
+# never rewritten by make.
+TILE_RELEASED_PINS := handoff/iso_tile_pins_1.0.txt
+TOP_RELEASED_PINS := handoff/iso_top_pins_1.0.txt
+
 handoff-check:
 	@status=0; \
 	$(PYTHON) scripts/check_lef.py iso_tile $(HANDOFF_DIR)/iso_tile/iso_tile.lef $(CHECK_TILE_DEF) || status=1; \
 	$(PYTHON) scripts/check_lef.py iso_top $(HANDOFF_DIR)/iso_top/iso_top.lef $(CHECK_TOP_DEF) || status=1; \
 	$(PYTHON) scripts/pin_match.py $(HANDOFF_DIR)/iso_tile/iso_tile.lef $(CHECK_TOP_DEF) || status=1; \
+	$(PYTHON) scripts/lef_pins.py compare $(HANDOFF_DIR)/iso_tile/iso_tile.lef $(TILE_RELEASED_PINS) || status=1; \
+	$(PYTHON) scripts/lef_pins.py compare $(HANDOFF_DIR)/iso_top/iso_top.lef $(TOP_RELEASED_PINS) || status=1; \
 	$(PYTHON) scripts/check_liberty.py --netlist $(HANDOFF_DIR)/iso_tile/iso_tile.v --top iso_tile \
 	  $(foreach pair,$(view_corners),--corner $(call view_corner,$(pair)) \
 	    $(HANDOFF_DIR)/iso_tile/iso_tile_$(call view_lib,$(pair)).lib $(call corner_libs,$(call view_corner,$(pair)))) \
@@ -504,4 +513,10 @@ handoff-check:
 	$(foreach level,iso_tile iso_top,$(foreach mode,$(handoff_modes),$(foreach pair,$(view_corners),\
 	  $(call check_sdc,$(level),$(mode),$(pair))))) \
 	if [ $$status -eq 0 ]; then echo "HAND-OFF CHECK PASS"; else echo "HAND-OFF CHECK FAIL"; fi; \
+	exit $$status
+
+lef-pins:
+	@status=0; \
+	$(PYTHON) scripts/lef_pins.py compare $(CHECK_TILE_LEF) $(TILE_RELEASED_PINS) || status=1; \
+	$(PYTHON) scripts/lef_pins.py compare $(TOP_LEF) $(TOP_RELEASED_PINS) || status=1; \
 	exit $$status

@@ -257,3 +257,56 @@ Not checked
 - The SDC files in any timer but the router's.
 - ``make handoff`` as a whole, which needs the flow's databases. The
   layout steps now run at ``LAYOUT_THREADS`` = 8 whatever ``THREADS`` is.
+
+Pins against release 1.0
+------------------------
+
+Release 1.1 must drop into the chip in place of release 1.0, so both LEFs
+must keep the outline and every pin of release 1.0 with the same name,
+direction, use, layer and rectangles, supply pins included.
+``scripts/lef_pins.py write`` wrote one table for each level from the
+release 1.0 LEFs of commit 3e1164d, and ``scripts/lef_pins.py compare``
+holds a LEF to its table with no tolerance. ``make handoff-check`` runs it
+on the hand-off folder, and ``make lef-pins`` on ``CHECK_TILE_LEF`` and
+``TOP_LEF`` without one. The tables hold the same pin and shape counts as
+the LEF check of the release (above).
+
+========= ====== ====== ================ =================================
+Level     Pins   Shapes Outline (um)     Table
+========= ====== ====== ================ =================================
+iso_tile  530    602    203.04 x 50.76   ``handoff/iso_tile_pins_1.0.txt``
+iso_top   218    226    210.816 x 882.9  ``handoff/iso_top_pins_1.0.txt``
+========= ====== ====== ================ =================================
+
+The tables were written, and the release 1.0 LEFs then compared with them,
+with ``RELEASE10`` the build folder of the release run::
+
+    python3 scripts/lef_pins.py write --release 1.0 --commit 3e1164d \
+      $RELEASE10/flow_tile/views/iso_tile.lef handoff/iso_tile_pins_1.0.txt
+    python3 scripts/lef_pins.py write --release 1.0 --commit 3e1164d \
+      $RELEASE10/flow_top/results/asap7/iso_top/base/iso_top.lef handoff/iso_top_pins_1.0.txt
+    make lef-pins CHECK_TILE_LEF=$RELEASE10/flow_tile/views/iso_tile.lef \
+      TOP_LEF=$RELEASE10/flow_top/results/asap7/iso_top/base/iso_top.lef
+
+.. code-block:: text
+
+   LEF PINS PASS: iso_tile, 530 pins as release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+
+For a bad input, a copy of the tile LEF had the rectangle of
+``up_out_rst`` moved east by 0.036 um and ``scan_en`` renamed
+``scan_enable``. The same ``make lef-pins`` with
+``CHECK_TILE_LEF=/tmp/lef_pins/iso_tile_bad.lef`` failed with exit 2:
+
+.. code-block:: text
+
+   scan_en: pin of release 1.0 is missing
+   scan_enable: pin is not in release 1.0
+   up_out_rst: shapes M5 119.172 50.46 119.196 50.76, release 1.0 M5 119.136 50.46 119.16 50.76
+   LEF PINS FAIL: iso_tile, 3 differences from release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+
+A plain ``make lef-pins`` in the current build passed on the tile and
+failed on the top, whose LEF has not been written there. ``make
+handoff-check`` was not run, since there is no hand-off folder of release
+1.1 yet. Obstructions, antenna figures and the GDS are not compared.
