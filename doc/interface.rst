@@ -476,3 +476,6 @@ the rising edge at up to 100 MHz. The chains hold 13,496 to 13,513 flops, and
 whether each inverts is given by the layout flow.
 In functional mode ``scan_en`` must be low, and ``scan_out`` is then low:
 each chain ends on an AND gate with ``scan_en`` ahead of its output buffer.
+A scan load leaves every register in an arbitrary state, including the
+registers that are only loaded behind a valid, so the return to functional
+mode must be followed by a reset (``rst_n`` low) before the first frame.

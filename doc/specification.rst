@@ -457,6 +457,16 @@ own ``scan_dn_in[i]``, against a limit of 10 ps. The top now ties tile 15's
 ``scan_dn_in`` low and leaves its ``scan_up_out`` open (commit a07d9fb), and
 the chains turn inside tile 15 by the selects that the scan stitching adds.
 
+Release 1.1 changes the RTL for power. The power record of release 1.0 (Power
+record, section Release 1.0) found 2,296 free-running flops drawing 45% of
+the tile, 1,555 of them in the window chain. The window stages, the
+look-ahead delay of the window chain, the merge and the result chain now
+gate their registers by the valid words beside them (section Clock gating),
+and these units take a ``scan_en`` input for the gates' test enable. No port
+of the tile or the block changed, and the locked testbench gives the same
+results bit for bit. The gain of each change is in the power record, section
+Release 1.1.
+
 Floorplan
 ---------
 
@@ -745,6 +755,61 @@ layout use a third set of constraints at 1.0 ns with ``scan_en`` left free, so
 that the shift paths get hold repair as well. Clock gates are the kit's ICG
 cells behind a wrapper, with their test enable on ``scan_en``, so every gated
 register shifts.
+
+Clock gating
+~~~~~~~~~~~~
+
+A register group is gated when its content is read only behind a valid. Its
+gate opens in exactly the cycles in which the valid flop beside it is set, so
+the group loads in every cycle in which release 1.0 loaded a value that is
+later read. The valid flops themselves stay on the free clock, and so do the
+lane, the result chain's input flop and the injector.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Unit
+     - Registers
+     - Gate enable
+   * - ``iso_capture``
+     - track and candidate slots
+     - the slot is free or next to free while capturing
+   * - ``iso_sort16``, ``iso_sort4``, ``iso_exchange``, ``iso_decide``, ``iso_config``
+     - pipeline stages, buffers, sums, shadow and active copies
+     - the unit's own step or write
+   * - ``iso_merge``
+     - pointers, position, index, length, ``caught_up``
+     - ``merge_start``, replay start or a step
+   * - ``iso_merge``
+     - stream word (position, index, track)
+     - the next ``stream_valid``
+   * - ``iso_window_chain``
+     - each look-ahead register's position and track
+     - the valid of the word that enters it
+   * - ``iso_window_stage``
+     - first half (include, slot, sum, both distances)
+     - ``entry_in_valid``
+   * - ``iso_window_stage``
+     - stream position and track
+     - ``stream_in_valid``
+   * - ``iso_window_stage``
+     - second half (slot, sum)
+     - ``held_valid``
+   * - ``iso_result_chain``
+     - reply buffer
+     - a reply is accepted or inserted
+   * - ``iso_result_chain``
+     - ``dn_out_data``
+     - the next ``dn_out_valid``
+
+Note that ``dn_out_data`` now holds its last word while ``dn_out_valid`` is
+low, and is unknown from reset until the first word passes. The south tile's
+input flop and the formatter read it only behind the valid, and the
+formatter drives ``out_data`` to zero in every other cycle. Every gate's
+enable comes from flops inside the tile. A port-driven enable on the result
+chain's input flop would have saved about 0.05 mW in tile 0 and was not
+made, because every hop input goes straight to a flop.
 
 Scan
 ----

@@ -174,7 +174,17 @@ module iso_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pointers and counts change only at a start, the replay start or a step.
+  logic step_clk;
+
+  iso_clock_gate step_gate (
+    .clk(clk),
+    .enable(merge_start || replay_start || advance),
+    .scan_en(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (merge_start) begin
       position <= '0;
       index <= '0;
@@ -217,7 +227,17 @@ module iso_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word loads only with a valid word, and is read only behind one.
+  logic word_clk;
+
+  iso_clock_gate word_gate (
+    .clk(clk),
+    .enable(advance || replay_start),
+    .scan_en(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     stream_position <= position;
     stream_index <= replay_start ? '0 : index;
     stream_track <= replay_start ? head_track : picked;

@@ -6,6 +6,7 @@ module iso_result_chain
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic                                   close,
   input  logic [3:0]                             tile_id,
 
@@ -118,6 +119,18 @@ module iso_result_chain
       reply_count <= reply_count + 2'(reply_accept) - 2'(insert_reply);
       reply_dropped <= reply_push && (reply_count == 2'd2);
     end
+  end
+
+  logic reply_clk;
+
+  iso_clock_gate reply_gate (
+    .clk(clk),
+    .enable(insert_reply || reply_accept),
+    .scan_en(scan_en),
+    .gated_clk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
     if (insert_reply)
       reply_entry[0] <= reply_entry[1];
     if (reply_accept && (reply_count - 2'(insert_reply) == 2'd0))
@@ -127,11 +140,27 @@ module iso_result_chain
   end
 
   // OUTPUT FLOP
+  // The word loads only with a valid word. The south tile and the formatter read it only behind dn_out_valid.
+  logic out_load;
+  logic out_clk;
+
+  assign out_load = insert_result || insert_reply || chain_valid;
+
+  iso_clock_gate out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .scan_en(scan_en),
+    .gated_clk(out_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst)
       dn_out_valid <= 1'b0;
     else
-      dn_out_valid <= insert_result || insert_reply || chain_valid;
+      dn_out_valid <= out_load;
+  end
+
+  always_ff @(posedge out_clk) begin
     if (insert_result)
       dn_out_data <= result_word[result_index];
     else if (insert_reply)

@@ -249,6 +249,7 @@ module iso_tile
   ) u_window_chain (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .close           (close),
     .candidate_valid (cand_valid),
     .candidate_phi   (cand_phi),
@@ -294,6 +295,7 @@ module iso_tile
   ) u_result_chain (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .close         (close),
     .tile_id       (tile_id),
     .dn_in_data    (dn_in_data),

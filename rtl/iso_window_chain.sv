@@ -6,6 +6,7 @@ module iso_window_chain
 ) (
   input  logic                                       clk,
   input  logic                                       rst,
+  input  logic                                       scan_en,
   input  logic                                       close,
 
   // CANDIDATES AND RADII
@@ -34,19 +35,41 @@ module iso_window_chain
   localparam logic [7:0] FIRST_UPCOMING = 8'(2 - STREAM_TAU - LOOKAHEAD); // stage 0 position due at tau 1
 
   // LOOK-AHEAD DELAY
+  // Each delay register's word loads only when a valid word enters it.
   logic [LOOKAHEAD-1:0]                  delay_valid;
   logic [LOOKAHEAD-1:0][6:0]             delay_position;
   logic [LOOKAHEAD-1:0][TRACK_BITS-1:0]  delay_track;
+  logic [LOOKAHEAD-1:0]                  delay_load;
+  logic [LOOKAHEAD-1:0][6:0]             delay_next_position;
+  logic [LOOKAHEAD-1:0][TRACK_BITS-1:0]  delay_next_track;
+
+  assign delay_load = {delay_valid[LOOKAHEAD-2:0], stream_valid};
+  assign delay_next_position = {delay_position[LOOKAHEAD-2:0], stream_position};
+  assign delay_next_track = {delay_track[LOOKAHEAD-2:0], stream_track};
 
   always_ff @(posedge clk) begin
-    delay_valid[0] <= stream_valid;
-    delay_position[0] <= stream_position;
-    delay_track[0] <= stream_track;
-    for (int k = 1; k < LOOKAHEAD; k++) begin
-      delay_valid[k] <= delay_valid[k-1];
-      delay_position[k] <= delay_position[k-1];
-      delay_track[k] <= delay_track[k-1];
+    delay_valid <= delay_load;
+  end
+
+  for (genvar k = 0; k < LOOKAHEAD; k++) begin : g_delay
+    logic                  delay_clk;
+    logic [6:0]            position;
+    logic [TRACK_BITS-1:0] track;
+
+    iso_clock_gate gate (
+      .clk(clk),
+      .enable(delay_load[k]),
+      .scan_en(scan_en),
+      .gated_clk(delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      position <= delay_next_position[k];
+      track <= delay_next_track[k];
     end
+
+    assign delay_position[k] = position;
+    assign delay_track[k] = track;
   end
 
   // WINDOW START AND WIDTH
@@ -160,6 +183,7 @@ module iso_window_chain
     iso_window_stage u_stage (
       .clk                 (clk),
       .rst                 (rst),
+      .scan_en             (scan_en),
       .stream_in_valid     (word_valid[j]),
       .stream_in_position  (word_position[j]),
       .stream_in_track     (word_track[j]),

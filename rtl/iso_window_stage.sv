@@ -4,6 +4,7 @@ module iso_window_stage
 (
   input  logic                                       clk,
   input  logic                                       rst,
+  input  logic                                       scan_en,
 
   // STREAM
   input  logic                                       stream_in_valid,
@@ -65,18 +66,30 @@ module iso_window_stage
   end
 
   // HALF REGISTERS
+  // The first half's registers load only with an entry, so held_include needs no entry term.
+  logic                 first_clk;
   logic                 held_include;
   logic [1:0]           held_slot;
   logic [SUM_BITS-1:0]  held_sum;
   logic [5:0]           held_phi_distance;
   logic [5:0]           held_eta_distance;
 
+  iso_clock_gate first_gate (
+    .clk(clk),
+    .enable(entry_in_valid),
+    .scan_en(scan_en),
+    .gated_clk(first_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst)
       held_valid <= 1'b0;
     else
       held_valid <= entry_in_valid;
-    held_include <= entry_in_valid && stream_in_valid && in_window && in_range;
+  end
+
+  always_ff @(posedge first_clk) begin
+    held_include <= stream_in_valid && in_window && in_range;
     held_slot <= entry_in_slot;
     held_sum <= entry_in_sum;
     held_phi_distance <= phi_distance;
@@ -84,8 +97,21 @@ module iso_window_stage
   end
 
   // STREAM REGISTER
+  // Position and track load only with a valid word, and are read only behind one.
+  logic stream_clk;
+
+  iso_clock_gate stream_gate (
+    .clk(clk),
+    .enable(stream_in_valid),
+    .scan_en(scan_en),
+    .gated_clk(stream_clk)
+  );
+
   always_ff @(posedge clk) begin
     stream_out_valid <= stream_in_valid;
+  end
+
+  always_ff @(posedge stream_clk) begin
     stream_out_position <= stream_in_position;
     stream_out_track <= stream_in_track;
   end
@@ -105,11 +131,23 @@ module iso_window_stage
     added_sum = raw_sum[SUM_BITS] ? '1 : raw_sum[SUM_BITS-1:0];
   end
 
+  logic second_clk;
+
+  iso_clock_gate second_gate (
+    .clk(clk),
+    .enable(held_valid),
+    .scan_en(scan_en),
+    .gated_clk(second_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst)
       entry_out_valid <= 1'b0;
     else
       entry_out_valid <= held_valid;
+  end
+
+  always_ff @(posedge second_clk) begin
     entry_out_slot <= held_slot;
     entry_out_sum <= in_cone ? added_sum : held_sum;
   end
