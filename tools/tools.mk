@@ -115,6 +115,11 @@ $(SIMULATOR) sim --top $(1) --seed 1 --threads $(CHECK_THREADS) --build-threads 
   $(2) $(4) > $(3) 2>&1; status=$$?; grep -vE '^[^ ]+:[0-9]+: (warning|note)' $(3) | tail -n 40; exit $$status
 endef
 
+# Options of a simulation that starts every register and memory under
+# MODULE from random values drawn with SEED, in two states.
+# $(call random_start,SEED,MODULE)
+random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # A Tcl script of OpenROAD commands in the router's timer. Only the
 # script's own lines are printed, and the log keeps the rest. It is one
 # shell command, so that a caller can run every corner before failing.
