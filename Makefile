@@ -331,6 +331,17 @@ scan-sim: $(CELL_MODELS)
 	  --plusargs $(SCAN_DIR)/chains.f $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 	$(call simulate,iso_scan_tb,$(CELL_MODELS) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) tests/iso_scan_tb.sv,$(SCAN_DIR)/sim.log,-f $(SCAN_DIR)/chains.f $(SCAN_PLUSARGS))
 
+# POWER RECORD
+# The tile's power by unit, cell class and component, from the power table,
+# netlist and report of a whole sign-off run, and the change from the run
+# in POWER_BEFORE when one is given.
+.PHONY: power-record
+POWER_RUN ?= $(SIGNOFF_DIR)/iso_tile
+POWER_BEFORE ?=
+
+power-record:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_BEFORE)
+
 # SCAN ENABLE RULE
 # Both benches assert the rule that the flow's multicycle paths from scan_en
 # rely on. This target shows each assertion failing on a bad input and passes
