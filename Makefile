@@ -361,6 +361,64 @@ scan-en-rule:
 	! $(MAKE) --no-print-directory scan-sim SCAN_PLUSARGS=+scan_en_ns=5 SCAN_DIR=$(SCAN_EN_DIR)/shift
 	grep -E 'SCAN FAIL: scan_en changed' $(SCAN_EN_DIR)/shift/sim.log
 
+# RELEASE LOCK-STEP
+# Release 1.1 (the working tree) and release 1.0 run side by side under the
+# testbench, which drives both through a stand-in iso_top and judges release
+# 1.1. Every output of the two is compared at every edge after reset. Each
+# case runs once from X, and the cases with resets in mid-event and the
+# back-to-back workload also run from random start states. Every run is
+# made even when one before it failed, and a run passes only when it
+# printed a nonzero count of compared cycles and no difference.
+.PHONY: lockstep lockstep-sources lockstep-run lockstep-fault
+LOCKSTEP_DIR ?= build/lockstep
+RELEASE_1_0 := 3e1164d
+LOCKSTEP_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.stim)))
+LOCKSTEP_RANDOM_CASES ?= workload r5_reset_short r5_reset_long
+LOCKSTEP_SEEDS ?= 1 2
+LOCKSTEP_FAULT ?=
+LOCKSTEP_CELLS = $(LOCKSTEP_DIR)/cells/asap7_cells.v
+LOCKSTEP_LOG ?= $(LOCKSTEP_DIR)/run.log
+LOCKSTEP_ARGS ?= +test=workload
+LOCKSTEP_LOGS = $(foreach case,$(LOCKSTEP_CASES),$(LOCKSTEP_DIR)/$(case).log) \
+  $(foreach case,$(LOCKSTEP_RANDOM_CASES),$(foreach seed,$(LOCKSTEP_SEEDS),$(LOCKSTEP_DIR)/random/$(case).$(seed).log))
+
+lockstep: lockstep-sources $(LOCKSTEP_CELLS)
+	@rm -f $(LOCKSTEP_LOGS); \
+	status=0; \
+	for case in $(LOCKSTEP_CASES); do \
+	  $(MAKE) --no-print-directory lockstep-run LOCKSTEP_ARGS=+test=$$case LOCKSTEP_LOG=$(LOCKSTEP_DIR)/$$case.log \
+	    || status=1; \
+	done; \
+	for case in $(LOCKSTEP_RANDOM_CASES); do \
+	  for seed in $(LOCKSTEP_SEEDS); do \
+	    $(MAKE) --no-print-directory lockstep-run LOCKSTEP_ARGS="+test=$$case $(call random_start,$$seed,iso_top)" \
+	      LOCKSTEP_LOG=$(LOCKSTEP_DIR)/random/$$case.$$seed.log || status=1; \
+	  done; \
+	done; \
+	grep -H '^LOCKSTEP ' $(LOCKSTEP_LOGS); \
+	exit $$status
+
+lockstep-sources:
+	$(PYTHON) tests/lockstep/write_sources.py $(LOCKSTEP_DIR)/sources --base $(RELEASE_1_0) $(if $(LOCKSTEP_FAULT),--fault $(LOCKSTEP_FAULT))
+
+$(LOCKSTEP_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $@ $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
+	  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+lockstep-run: $(LOCKSTEP_CELLS)
+	rm -f $(LOCKSTEP_LOG)
+	$(call simulate,iso_tb,$(LOCKSTEP_CELLS) $$(cat $(LOCKSTEP_DIR)/sources/files.txt) tests/lockstep/iso_top_lockstep.sv \
+	  tb/iso_tb.sv,$(LOCKSTEP_LOG),$(LOCKSTEP_ARGS) +period_ns=1)
+	grep -E '^LOCKSTEP [1-9][0-9]* cycles compared, 0 differences' $(LOCKSTEP_LOG)
+
+# The merge's step enable without replay_start, in the release 1.1 copy
+# alone. The target passes only when the comparison failed the run.
+lockstep-fault:
+	! $(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_DIR)/fault LOCKSTEP_FAULT=merge_replay \
+	  LOCKSTEP_CASES=r2_replay LOCKSTEP_RANDOM_CASES=
+	grep -E 'LOCKSTEP DIFFERENCE cycle [0-9]+: ' $(LOCKSTEP_DIR)/fault/r2_replay.log
+
 clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*
 
@@ -400,6 +458,7 @@ test: cases-check
 	signoff run signoff/iso_tile.toml --only lock,design --out $(SIGNOFF_CI)/iso_tile.ci -j $(THREADS)
 	$(MAKE) --no-print-directory tile-place top-place
 	$(MAKE) --no-print-directory early check-floorplan equiv-tile
+	$(MAKE) --no-print-directory lockstep lockstep-fault
 
 # SIGN-OFF
 # Every level rebuilt to GDS and its views, the sign-off command on the tile
@@ -414,7 +473,8 @@ signoff: tile-final tile-views top-final
 	status=0; \
 	signoff run signoff/iso_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
 	signoff run signoff/iso_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
-	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths; do \
+	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule \
+	  lockstep lockstep-fault power-record; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

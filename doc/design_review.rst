@@ -9,7 +9,15 @@ fixes below are those that the interface note and the specification carry.
 Cases T1 to T7 were found when the scan chains were changed to turn inside
 tile 15 (specification, Scan), by a review of the changed plan against the
 requirements that worked the shift, equivalence, hold, pin match and reset
-cases through it.
+cases through it. Cases P1 to P4 come from a review of the clock gate
+enables of release 1.1 (specification, Clock gating), held apart from their
+design. It worked the enables through an event with no tracks, 36 tracks
+with the full replay, events back to back, a configuration packet and a
+readback between events, reset in mid-event, and a scan shift with the
+return to functional mode, and found no case in which an enable drops a
+load that the function needs. ``make lockstep`` runs release 1.0 and
+release 1.1 side by side on every case of the testbench and compares every
+output of the block in every cycle after reset.
 
 Each row names the run that covers it. The testbench runs are selected by
 name (``+test=NAME``), and all twelve pass on the RTL (bench check of
@@ -237,3 +245,39 @@ levels and by the project's clock report, whose results the run records give.
      - low
      - ``make xcheck`` also runs on the routed netlists of both levels.
      - ``make xcheck`` (``xcheck-routed``)
+   * - P1
+     - ``dn_out_data`` now holds its last word while ``dn_out_valid`` is low,
+       and in a four-state simulation it is unknown from reset until the
+       first word passes. A reader that samples it without the valid would
+       see a stale or unknown word.
+     - low
+     - None in the RTL. The south tile's input flop and the formatter read
+       the word only behind the valid, and the formatter drives ``out_data``
+       to zero in every other cycle. The specification (Clock gating) states
+       it.
+     - every testbench case (``out_data`` bit for bit), ``make xcheck``,
+       ``make lockstep``
+   * - P2
+     - A scan shift loads every flop, gated ones included, so on the return
+       to functional mode a valid flop can be set beside a word that no
+       event wrote, and the stage would pass it on as an entry.
+     - low
+     - The interface note (Scan) requires a reset after the return to
+       functional mode. Release 1.0 needed the same, since its data and
+       valid flops were loaded by the shift as well.
+     - none beyond the rule. ``make scan-sim`` shifts every chain, gated
+       flops included, and the testbench starts every case from reset.
+   * - P3
+     - A mutant that opens a gate in more cycles than needed changes power
+       and no output, so the sign-off mutants check may keep it as a
+       survivor.
+     - low
+     - None in the design. Such a survivor is argued in the mutants record.
+     - sign-off mutants check, run record "Mutants"
+   * - P4
+     - The merge's step enable (``merge_start``, replay start or a step)
+       passes a few AND-OR levels before it reaches the clock gate, whose
+       enable must settle earlier than a flop's data.
+     - low
+     - None. The gate's enable is timed as a clock gating check.
+     - sign-off slack check of the tile (setup at SS)
