@@ -191,3 +191,88 @@ buffers after the tree leave the routed tree at:
 
 ``make clock-report`` on the sign-off extraction of that tile and of the top
 built on it reads 158.9 to 178.2 ps from the tile pin at SS in every tile.
+
+Release 1.1: a tree for the gated window chain
+----------------------------------------------
+
+Release 1.1 gates the window chain, the merge and the result chain
+(specification, Clock gating), so 5,966 of the 6,666 flops sit behind a
+gate instead of 4,370, and the gates, not the flops, become most of the
+tree's sinks. With the release 1.0 settings (gates split to 16 flops,
+the builder's own leaf clusters) the tree read 204 to 222 ps at
+placement, with eleven levels. Gates split to 24 flops and leaf clusters
+of up to 48 sinks within 80 um (run ``tile_final_6``) brought it to 181.0
+to 192.7 ps at the tree and 171.9 to 188.6 ps routed with the flow's own
+extraction. On the sign-off extraction, ``make clock-report`` on the block
+built on that tile read:
+
+.. code-block:: text
+
+   MISS g_tile[0].u_tile: 6666 flops, pin 298.6, pin to flop 176.1 to 194.3 (within 150.0 to 190.0), mean 184.2, skew 18.2 (at most 80)
+
+The sign-off extraction thus read the routed tree 4 to 6 ps later than the
+flow's, where in release 1.0 it read it 4 to 6 ps earlier. The latest
+flops were the look-ahead registers of the window chain. Each of the
+eight look-ahead words (41 flops) lies in a band 130 to 150 um long, so
+the gate's second group of 20 flops spanned x = 96 to 162 um, and the
+builder put a pair of inverters behind that gate:
+
+.. code-block:: text
+
+   148.1 ^ clkbuf_leaf_13_clk/Y                          INVx8_ASAP7_75t_SL
+   ...   ^ u_window_chain/g_delay[0].gate.gate_1/GCLK    ICGx5_ASAP7_75t_SL
+         v clkbuf_0_u_window_chain__1122__1/Y            INVx13_ASAP7_75t_SL, 32.7 fF
+         ^ clkbuf_leaf_3_u_window_chain__1122__1/Y       INVx8_ASAP7_75t_SL
+
+The clock gate split (``flow/iso_tile/clock_gates.tcl``) now cuts a gate's
+flops into runs at most ``CLOCK_GATE_SPAN`` (40 um) wide in x first, and
+each run into groups of equal size of at most 24 flops. Each change was
+taken through the whole flow from the same placed tile (4 threads) and
+measured on the sign-off command's own extraction at SS, on the tile
+alone with a 20 ps clock slew at its pin:
+
+=========  =====================================  ================  ================  =======
+Run        Change from ``tile_final_6``           Flow, routed      Sign-off RC       99%
+=========  =====================================  ================  ================  =======
+var_base   none                                   171.9 to 188.6    175.2 to 193.4    189.6
+var_g16    gates split to 16 flops                173.8 to 199.3    181.1 to 208.3    205.9
+var_c32    leaf clusters of 32 within 50 um       163.4 to 192.0    162.9 to 191.5    184.8
+var_A      c32, groups of equal size over 40 um   169.0 to 191.0    174.7 to 200.1    198.1
+var_B      groups of equal size over 40 um        169.1 to 189.4    175.6 to 195.5    193.8
+var_D      c32, runs of at most 40 um             161.1 to 185.2    161.5 to 187.0    181.4
+var_E      runs of at most 40 um                  169.6 to 186.0    170.5 to 187.7    186.0
+var_F      c32, runs of at most 60 um             171.0 to 197.3    176.9 to 204.5    200.9
+var_G      c32, runs of at most 30 um             162.1 to 184.6    165.2 to 187.6    186.5
+var_H      clusters of 24 within 40 um, runs 40   169.4 to 189.9    176.2 to 196.6    195.3
+=========  =====================================  ================  ================  =======
+
+Figures in ps; "99%" is the arrival that 99% of the flops meet. Runs A and
+B split the flops into groups of equal count across the span, which left
+wide groups where the flops bunch at one end. Two runs of the tree alone
+changed nothing or made it later: a non-default rule on every level but
+the leaves (``-apply_ndr full``, the same tree) and a sink slew limit of
+40 ps (205.1 to 224.5 ps at the tree). The builder's result moves by
+several picoseconds with each setting, and only the sign-off extraction
+judges it, so we kept run D, whose settings are those of
+``flow/iso_tile/config.mk``: 220 gate copies, leaf clusters of 32 sinks
+within 50 um.
+
+The tile of run ``tile_final_7`` is built with these settings at 8 threads
+and reads as run D. Routed, with the flow's own extraction:
+
+.. code-block:: text
+
+   final, slow: 6666 flops, insertion 161.1 to 185.2 ps, mean 173.8, skew 24.0, 0 outside 150 to 190 ps
+
+``make clock-report`` on the block built on it (run ``top_final_6``), from
+the sign-off command's extraction of both levels:
+
+.. code-block:: text
+
+   ok   g_tile[0].u_tile: 6666 flops, pin 309.4, pin to flop 158.3 to 183.9 (within 150.0 to 190.0), mean 171.0, skew 25.6 (at most 80)
+   ok   block insertion 464.3 to 493.4 over 108005 flops (at most 595)
+   CLOCK REPORT PASS at SS
+
+The sixteen tiles read 157.6 to 158.3 ps at their earliest flops and 183.2
+to 183.9 ps at their latest. On the tile alone the 18 flops above 183 ps
+are the configuration's reply registers.

@@ -1,9 +1,10 @@
 # Clock gates split by location. A gate of the RTL can clock a unit that
 # spans the whole tile (a sorter stage holds 420 flops in a band across
 # its width), and a tree behind one gate then needs a long trunk after it.
-# Each gate with more than CLOCK_GATE_SINKS flops is split into copies
-# that share its clock, enable and test enable, each clocking a group of
-# neighbouring flops and placed amid them.
+# Each gate with more than CLOCK_GATE_SINKS flops, or with flops more than
+# CLOCK_GATE_SPAN um apart in x, is split into copies that share its clock,
+# enable and test enable, each clocking a group of neighbouring flops and
+# placed amid them.
 #
 # Every gate also becomes CLOCK_GATE_CELL, a gate strong enough to drive
 # its group without a buffer, of the tree's threshold. The RTL's RVT ICGx1
@@ -13,6 +14,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set limit $::env(CLOCK_GATE_SINKS)
+set span_limit [expr {$::env(CLOCK_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
 
 proc center {inst} {
@@ -40,13 +42,34 @@ foreach gate $gates {
     }
     $gate swapMaster $gate_master
     set count [llength $sinks]
-    if {$count <= $limit} continue
-
-    # Groups of equal size by x, the first kept by the gate itself.
-    set groups [expr {($count + $limit - 1) / $limit}]
     set sinks [lsort -integer -index 0 $sinks]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+
+    # Runs of flops at most CLOCK_GATE_SPAN wide in x, each cut into groups
+    # of equal size. The first group stays with the gate itself.
+    set runs {}
+    set run {}
+    foreach sink $sinks {
+        if {[llength $run] && [lindex $sink 0] - [lindex $run 0 0] > $span_limit} {
+            lappend runs $run
+            set run {}
+        }
+        lappend run $sink
+    }
+    lappend runs $run
+    set member_lists {}
+    foreach run $runs {
+        set size [llength $run]
+        set parts [expr {($size + $limit - 1) / $limit}]
+        for {set part 0} {$part < $parts} {incr part} {
+            lappend member_lists [lrange $run [expr {$part * $size / $parts}] [expr {($part + 1) * $size / $parts - 1}]]
+        }
+    }
+    set groups [llength $member_lists]
+    if {$groups == 1} continue
+
+    set group -1
+    foreach members $member_lists {
+        incr group
         set x [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 0 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $members { lindex $sink 1 }]] / [llength $members]}]
         if {$group == 0} {

@@ -117,10 +117,17 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/report_place.tcl
 # two more trunk stages, 196 ps mean at SS against 182 ps with a limit of
 # 40 ps (the skew itself 12 and 15 ps).
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
-export CLOCK_GATE_SINKS = 16
+# With the window chain, merge and result chain gated as well, nearly every
+# flop sits behind a gate. Gates split to 24 flops, and never over more
+# than 40 um in x, with leaf clusters of up to 32 sinks within 50 um, gave
+# the earliest tree on the sign-off extraction, 158 to 184 ps from the tile
+# pin in the block (runs/tile_clock_tree.rst, release 1.1).
+export CLOCK_GATE_SINKS = 24
+export CLOCK_GATE_SPAN = 40
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
 export CTS_ARGS = -buf_list {INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL} \
-  -root_buf INVx13_ASAP7_75t_SL -max_skew 40 -max_slew 60
+  -root_buf INVx13_ASAP7_75t_SL -max_skew 40 -max_slew 60 \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 50
 export CLOCK_INSERTION_MIN = 150
 export CLOCK_INSERTION_MAX = 190
 export CLOCK_INSERTION_AIM = 170
