@@ -164,3 +164,100 @@ Reasons
   word stops the merge, so no list head runs dry while the replay runs. The
   RTL's own check that some head is valid in every replay cycle held in all
   runs.
+
+Release 1.1
+-----------
+
+Release 1.1 loads the stream position and track of each window stage only
+with a valid word, so after a stream's last word both hold that word. The
+top's draw then left one new survivor, control mutant 102, which holds
+``stream_out_valid`` of stage 9 in tile 12 at 1. Stages 10 and 11 of that
+tile then take a valid word in every cycle, and after the tail of the
+stream it is the last word, repeated.
+
+An entry at stage k meets stream position p + k, so every entry that
+reaches stage 10 or 11 after the tail tests the last word again under the
+mutant. For a window that starts in the first copy the last word is a
+replay repeat, and the range test drops it. A window that starts in the
+replay (s = N) takes it whenever the last track of the list lies in the
+window and the cone. None of the twelve cases had such a list in tile 12.
+
+New test
+~~~~~~~~
+
+``wrap_tail`` has six events. In each, tile 12 gets 1 to 4 candidates at
+phi 480 to 511 or -512 to -475 and a list of 1 to 8 tracks (1, 2, 4, 6, 8
+and 3 over the events), all of which lie on the other side of the wrap from
+every candidate's lower window bound. Every window therefore starts in the
+replay and ends with the track of highest phi, which is placed within 40 of
+each candidate in phi and 1 to 11 in eta, inside the default cone. Tiles 0,
+3, 6, 9 and 15 get the same arrangement with random sizes, so that the case
+also covers this mutant in other tiles.
+
+The mutant was applied in tile 12 alone by a module bound into the
+testbench that forces that ``stream_out_valid`` to 1, built with the RTL
+and the testbench as ``make bench-run`` builds them. The module was not
+kept.
+
+=========================== ============================================
+Run                         Result
+=========================== ============================================
+``make bench-run``, RTL     BENCH PASS, 6 frames and 4 replies checked
+                            in 1397 cycles
+the same with the mutant    BENCH FAIL, 4 errors, first at cycle 316
+=========================== ============================================
+
+The first mismatch is tile 12's result in frame 0::
+
+  MISMATCH cycle 316: frame 0 word 49: expected 70d202c68c2201ab, got 709202c68c220bad
+
+The sum goes from 427 to 2989 and the isolation flag falls. The list holds
+one track (pT 427), and each of the candidate's three entries adds it once
+more at stage 10 and once more at stage 11. A candidate whose first entry
+starts at s has no third entry, and in frame 2 its sum gains four times the
+last pT (861 to 2941). Both agree with the injection rule of the
+specification (section Window chain). The lock-step comparison with
+release 1.0 also ran on the new case and found no difference in 1392
+cycles.
+
+Sign-off
+~~~~~~~~
+
+The first two runs below ran ``signoff run signoff/iso_top.toml --only
+lock,design,bench,coverage,mutants``, iso_top.ci from the test target before
+the new case, and iso_top.mut on 4 threads with the case as a thirteenth
+run of the design's bench. The last ran a copy of the configuration that
+takes the design's twelve runs and adds the new case as an extra bench
+(``[[extra_bench]]``), on 4 threads and without the lock check.
+
+=================== ================ ============ ============ ===========
+Run                 Bench runs       All modules  Control      Design
+=================== ================ ============ ============ ===========
+iso_top.ci          12               26 of 30     16 of 20     pass
+iso_top.mut         13               26 of 30     17 of 20     fail
+extra bench copy    12 and 1 extra   26 of 30     17 of 20     pass
+=================== ================ ============ ============ ===========
+
+The draw did not move, and mutant 102 is the only verdict that changed,
+caught by ``wrap_tail`` in both later runs. The other seven survivors lie
+in the places of top 17, 24, 27, 29, 96, 97 and 106 in the table of the
+present draws, argued there, and this draw numbers them 17, 23, 27, 29, 97,
+98 and 107.
+
+The design check of iso_top.mut failed with ``bench/runs: 13 runs (at most
+12)``, because the sign-off command allows at most twelve runs of the
+design's bench. The extra bench passes that check, but the command notes
+that only the design's own bench binds at a release, where control falls
+to 80.0%, still above the bar of 70%. The tile's check, whose bench has its
+own list of runs, was not run with the new case.
+
+``signoff/iso_top.toml`` therefore runs ``wrap_tail`` as an extra bench,
+and every sign-off run of the top outside the release bars counts it. At a
+release mutant 102 stays a survivor with the test that catches it named
+here. The argument for top 27 changes with release 1.1: ``dn_out_data`` now
+loads only with a result, a reply or a valid chain word, and tile 15's chain
+input is tied low with its valid, so the mutated constant of the chain
+branch is never loaded at all. The tile's whole sign-off run
+(tile_signoff_7) caught 30 of 30 and 18 of 20. Its two survivors, control
+98 (close acts during reset) and 103 (the merge ends a pass on empty heads
+in the replay too), are tile 96 and 101 of the present draws, argued there.

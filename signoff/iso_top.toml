@@ -38,3 +38,12 @@ names = ["link0_data[36]", "link0_data[37]", "link0_data[38]", "link0_data[39]",
          "link1_data[36]", "link1_data[37]", "link1_data[38]", "link1_data[39]",
          "link1_data[48]", "link1_data[49]", "link1_data[50]", "link1_data[51]", "link1_data[52]", "link1_data[53]"]
 reason = "bits 53:48 and 39:36 of every link word are ignored by the interface's word formats"
+
+# The design's bench list holds the twelve locked cases, the most that it
+# may hold, so the case that catches a stuck stream valid in the window
+# chain runs as a second bench (runs/mutants.rst, Release 1.1).
+[[extra_bench]]
+top = "iso_tb"
+files = ["tb/iso_tb.sv"]
+plusargs = ["+test=wrap_tail"]
+timescale = "1ns/1ps"

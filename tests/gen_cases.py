@@ -31,7 +31,7 @@ TOP_COUNTER_NAMES = ["LINK0_BAD_FRAMES", "LINK1_BAD_FRAMES", "CANCELLED", "BAD_P
 # the top is not specified, so the runs spread the offset to have a reply waiting as some header leaves.
 HEADER_READ_OFFSET = {"workload": 2, "r1_frame_mix": 3, "r1_bad_frames": 4, "r2_replay": 5, "r3_collisions": 6,
                       "r4_readback": 7, "r5_reset_short": 8, "r5_reset_long": 9, "strips": 4, "config": 5,
-                      "link_sync": 3, "ties": 6}
+                      "link_sync": 3, "ties": 6, "wrap_tail": 7}
 
 
 def eta_range(k):
@@ -1374,6 +1374,64 @@ def check_ties(case, outcome, lines):
     lines.append("tiles with equal-phi candidates: %d" % equal)
 
 
+# WRAP TAIL
+
+def wrap_tail_group(case, centre, size, count):
+    # Candidates near one end of the ring, and tracks of the strips in their list on the other side of the wrap from
+    # every lower window bound. The windows then start in the replay and end with the stream's last word, the track
+    # of highest phi, which is within 40 of every candidate in phi and lands in every cone.
+    rng = case.rng
+    eta = case.eta(centre, 12)
+    if rng.random() < 0.5:
+        phis = [rng.randint(480, 511) for _ in range(count)]
+        lowest = min(phis)
+        last = lowest - 1024 + rng.randint(513 - lowest, 40)
+    else:
+        phis = [rng.randint(-512, -475) for _ in range(count)]
+        last = rng.randint(max(max(phis) - 40, -511), min(phis) + 40)
+    objects = [candidate(rng.randint(200, 6000), eta + rng.randint(-3, 3), phi, rng.randrange(4), case.junk())
+               for phi in phis]
+    objects.append(track(rng.randint(300, 3000), eta + rng.choice((-1, 1)) * rng.randint(4, 8), last, case.junk()))
+    strips = [k for k in (centre - 1, centre, centre + 1) if 0 <= k < TILES]
+    for _ in range(size - 1):
+        objects.append(track(rng.randint(1, 200), case.eta(rng.choice(strips)), rng.randint(-512, last - 1),
+                             case.junk()))
+    return objects
+
+
+def build_wrap_tail(case):
+    rng = case.rng
+    # list size and candidate count of tile 12 in each event
+    plan = [(1, 1), (2, 2), (4, 4), (6, 3), (8, 1), (3, 2)]
+    last = None
+    for n, (size, count) in enumerate(plan):
+        objects = wrap_tail_group(case, 12, size, count)
+        for centre in (0, 3, 6, 9, 15):
+            objects += wrap_tail_group(case, centre, rng.randint(1, 8), rng.randint(1, 4))
+        start = FIRST_HEADER + PERIOD * n
+        last = case.event(start, start + 1, objects, shuffle=True)
+    final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    case.read_rounds(final, [("top", "EVENTS"), (12, "EVENTS")])
+    case.expected.update(events=len(plan), sizes=[size for size, _ in plan])
+
+
+def check_wrap_tail(case, outcome, lines):
+    frames = outcome.frames
+    assert len(frames) == case.expected["events"]
+    sizes = []
+    tail = 0
+    for f in frames:
+        for t in f.event.tiles:
+            for r in t.results:
+                size = len(t.track_list)
+                assert r.window_start == size and t.track_list[-1] in r.in_cone, (t.tile, r)
+                tail += 1
+        sizes.append(len(f.event.tiles[12].track_list))
+    assert sizes == case.expected["sizes"], sizes
+    lines.append("tile 12 list sizes: %s" % " ".join(map(str, sizes)))
+    lines.append("windows that start in the replay with the last track in the cone: %d" % tail)
+
+
 # RUNS
 
 RUNS = [
@@ -1389,6 +1447,7 @@ RUNS = [
     ("config", 110, build_config, check_config, False),
     ("link_sync", 111, build_link_sync, check_link_sync, False),
     ("ties", 112, build_ties, check_ties, False),
+    ("wrap_tail", 113, build_wrap_tail, check_wrap_tail, False),
 ]
 
 
