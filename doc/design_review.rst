@@ -21,7 +21,8 @@ output of the block in every cycle after reset.
 
 Each row names the run that covers it. The testbench runs are selected by
 name (``+test=NAME``), and all twelve pass on the RTL (bench check of
-``make test``). The timing rows are covered by the sign-off runs of both
+``make test``), as does ``wrap_tail``, which the top's sign-off runs as an
+extra bench. The timing rows are covered by the sign-off runs of both
 levels and by the project's clock report, whose results the run records give.
 
 .. list-table::
@@ -280,4 +281,6 @@ levels and by the project's clock report, whose results the run records give.
        enable must settle earlier than a flop's data.
      - low
      - None. The gate's enable is timed as a clock gating check.
-     - sign-off slack check of the tile (setup at SS)
+     - sign-off slack check of the tile (setup at SS), ``make worst-paths``
+       (group ``gate_enable``: +158.5 ps at SS to the merge's step gates,
+       run record "The project's own checks", release 1.1)

@@ -11,10 +11,35 @@ specified in *Tocantins-ISO interface*, and the structure, floorplan and
 clocking in *Tocantins-ISO specification*.
 
 The sizes and delays below are measured on the routed block of release
-1.0, each with the run or check that gave it: the layouts of runs
-tile_final_4 and top_final_4, the sign-off runs tile_signoff_6 and
-top_signoff_5 and the project's checks on them. The run records in the
+1.1, each with the run or check that gave it: the layouts of runs
+tile_final_7 and top_final_6, the sign-off runs tile_signoff_7 and
+top_signoff_6 and the project's checks on them. The run records in the
 repository hold the details.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a drop-in for release 1.0 with less power. The outline, the
+ports and every pin of the block and the tile have the same name, layer and
+place, so the release 1.0 LEFs' pins stand. ``make handoff-check`` compares
+the new LEFs' pins with tables written from the release 1.0 LEFs. What
+changed for the chip team:
+
+- Power. The block draws 80.1 mW on the workload at TT instead of
+  119.1 mW, and a tile 4.76 mW instead of 7.20 mW (see Supply).
+- Liberty. The tile's tree is new, so the tile pin to flop insertion, the
+  clock-to-output arcs and the setup and hold figures at the tile pins of
+  the three models differ from release 1.0. Use the models of this release
+  with its netlist and SPEF.
+- Clock balance. The block's mean arrival at its registers moved from
+  476.0 to 477.5 ps at SS and from 329.9 to 330.7 ps at FF, and the
+  hand-off constraints' reference pins follow it (see Clock).
+- Scan. A return from scan shift to functional mode must be followed by a
+  reset, as the interface note (Scan) states. Release 1.0 needed the same.
+
+The behaviour at the ports is unchanged: the release 1.0 and 1.1 RTL give
+the same outputs in every cycle on every testbench case (``make
+lockstep``).
 
 Outline
 -------
@@ -35,7 +60,7 @@ Abutment
 The tiles are identical and placed upright, so the north pins of tile k meet
 the south pins of tile k+1 straight across the channel.
 
-.. list-table:: Column geometry (top_final_4)
+.. list-table:: Column geometry (top_final_6)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -146,7 +171,7 @@ The block has a single clock domain. The clock enters at the south-west
 corner, runs up the clock strip in a balanced column tree to one pin on the
 west edge of each tile, and reaches every flop through the tile's own tree.
 
-.. list-table:: Clock figures (``make clock-report`` on top_signoff_5)
+.. list-table:: Clock figures (``make clock-report`` on top_signoff_6)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -156,32 +181,32 @@ west edge of each tile, and reaches every flop through the tile's own tree.
      - FF
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 466.1 to 488.4 ps
-     - 319.4 to 345.1 ps
+     - 464.3 to 493.4 ps
+     - 320.1 to 344.1 ps
    * - tile ``clk`` pin to every flop of the tile
      - 150 to 190 ps (SS)
-     - 158.9 to 178.5 ps
-     - 107.8 to 130.4 ps
+     - 157.6 to 183.9 ps
+     - 108.6 to 129.6 ps
    * - mean arrival at the block's registers
      - \-
-     - 476.0 ps
-     - 329.9 ps
+     - 477.5 ps
+     - 330.7 ps
    * - the top's registers against that mean
      - \-
-     - +4.7 ps
-     - +0.8 ps
+     - +0.2 ps
+     - -5.4 ps
    * - skew within a tile
      - 80 ps
-     - 18.8 ps
-     - 22.1 ps
+     - 25.6 ps
+     - 20.5 ps
    * - skew across the block
      - 100 ps
-     - 22.3 ps
-     - 25.7 ps
+     - 29.0 ps
+     - 24.0 ps
 
 The correlator balances its six blocks to one arrival at their registers,
 within the 595 ps that the clock may take to the farthest flop. The figure to
-balance to is the block's mean arrival: 476.0 ps at SS and 329.9 ps at FF
+balance to is the block's mean arrival: 477.5 ps at SS and 330.7 ps at FF
 from the ``clk`` pin. The port budgets count from that mean, and each
 hand-off constraint file names the register whose arrival stands for it
 (``-reference_pin``).
@@ -204,14 +229,14 @@ top.
      - VDD
      - VSS
      - Power
-   * - tile, from its M5 pins (tile_signoff_6)
-     - 0.38%
-     - 0.39%
-     - 7.20 mW
-   * - block, from the M9 straps (top_signoff_5)
-     - 1.44%
+   * - tile, from its M5 pins (tile_signoff_7)
+     - 0.26%
+     - 0.28%
+     - 4.76 mW
+   * - block, from the M9 straps (top_signoff_6)
+     - 1.40%
      - 1.27%
-     - 119.1 mW
+     - 80.1 mW
 
 Timing the block
 ----------------
@@ -219,10 +244,10 @@ Timing the block
 The block has no timing model of its own. The chip times it from the
 block's routed netlist and SPEF, with each tile instance as the tile's
 Liberty model at SS, TT or FF, and with the block's constraint file of the
-mode and corner. On the sign-off run of the top (top_signoff_5) every
+mode and corner. On the sign-off run of the top (top_signoff_6) every
 path meets timing at every corner in both modes:
 
-.. list-table:: Block slack on the tile models (top_signoff_5)
+.. list-table:: Block slack on the tile models (top_signoff_6)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -231,25 +256,25 @@ path meets timing at every corner in both modes:
      - TT
      - FF
    * - setup, func
-     - +200.9
-     - +308.9
-     - +339.1
+     - +190.2
+     - +299.5
+     - +352.0
    * - hold, func
-     - +30.7
-     - +17.1
-     - +9.5
+     - +30.2
+     - +15.7
+     - +6.1
 
 The models agree with flat timing of the whole block (the top's and every
 tile's netlist and parasitics) on every tile-boundary pin. ``make
 flat-timing`` compares the worst setup and hold slack through each of the
-8,432 tile pins: within 4.8 ps (setup) and 3.9 ps (hold) at SS and FF, in
+8,432 tile pins: within 3.9 ps (setup) and 3.2 ps (hold) at SS and FF, in
 the functional and the shift mode, against a limit of 10 ps. Both views are
 timed with the same constraints, those that the model view resolves, as in
 the hand-off files. No scan path leaves a tile and enters it again, since
 tile 15 turns its chains inside itself.
 
 Inside the tiles, hold at FF was judged by the tile's own sign-off run
-(+6.8 ps), and the flat block was compared at the tile pins only.
+(+7.6 ps), and the flat block was compared at the tile pins only.
 
 Reset
 -----
@@ -290,7 +315,7 @@ tiles 15 to 0, then through 168 or 169 of the top's registers and an AND
 gate with ``scan_en`` to ``scan_out[i]``. ``scan_out`` is therefore low
 while ``scan_en`` is low.
 
-.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_5)
+.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_6)
    :header-rows: 1
    :widths: 30 70
 

@@ -892,7 +892,7 @@ the window of 150 to 190 ps, so the tile's tree and clock gates are SLVT,
 and so are the chain and tree of the top's registers, which must slow down
 from FF to SS as the tile's tree does to stay at the block's mean arrival
 (run records "Tile clock tree" and "Column clock tree of the top"). The
-routed block has 6.9% SLVT cells (``make vt-mix``).
+routed block of release 1.1 has 9.1% SLVT cells (``make vt-mix``).
 
 Sign-off levels
 ---------------

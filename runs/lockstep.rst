@@ -48,7 +48,10 @@ build folder, with ``CHECK_THREADS=3`` and one run at a time. In the first,
 the runs from X took 0 to 5 s each (about 25 s together) and the six
 random-start runs 13 to 29 s each, since the simulator runs that start at
 its plain pace. ``make lockstep-fault`` took about 1 s. Both are well inside
-10 minutes, and ``make test`` and ``make signoff`` run both.
+10 minutes, and ``make test`` and ``make signoff`` run both. The table
+holds the twelve locked cases of that run, and the ``wrap_tail`` case
+(record "Mutants", Release 1.1) from the run of the release 1.1 checks
+(132 s).
 
 =================  ==========  ==========  ===========  ==============
 Case               Cycles run  Compared    Differences  Testbench
@@ -65,6 +68,7 @@ r5_reset_short     2382        2377        0            BENCH PASS
 strips             1855        1850        0            BENCH PASS
 ties               1055        1050        0            BENCH PASS
 workload           4408        4403        0            BENCH PASS
+wrap_tail          1397        1392        0            BENCH PASS
 =================  ==========  ==========  ===========  ==============
 
 The random-start runs compared as many cycles as the same cases from X
@@ -119,6 +123,6 @@ Not checked
   releases' RTL, and its comparison only shows that it stays so.
 - Only the RTL is compared. The synthesized and routed netlists of
   release 1.1 were not run against release 1.0.
-- The comparison holds for the stimulus of the twelve cases and two random
+- The comparison holds for the stimulus of the thirteen cases and two random
   start states of three of them. No sequential equivalence proof of the
   two releases was run.

@@ -243,3 +243,40 @@ that change, on the same layouts, it read a 13.1 ps hold difference on tile
 registers for the port budgets' mean arrival. With the typical tile model
 in place of the slow one, the check fails on every tile (182.1 ps on the
 lane pins), as it must.
+
+Checks on the release 1.1 layouts (tile_signoff_7, top_signoff_6)
+-----------------------------------------------------------------
+
+The same checks ran on the netlists and parasitics of runs tile_signoff_7
+and top_signoff_6, with ``make pin-match vt-mix clock-report flat-timing
+scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault
+power-record``, one after the other in 8 minutes. Every check passed:
+
+=================== ========================================================= =======
+Check               Result                                                    Verdict
+=================== ========================================================= =======
+pin-match           261 pins a side, every pair of abutting tiles on one net, pass
+                    wired straight across the channel
+vt-mix              SLVT 9.1% (tile), 2.0% (top), 9.1% (block); tile          pass
+                    utilization 53.56%
+clock-report        insertion 464.3 to 493.4 ps at SS; tile pin to flop 157.6 pass
+                    to 183.9 ps at SS over the sixteen tiles; skew at most
+                    25.6 ps in a tile (20.5 at FF) and 29.0 ps in the block
+                    (24.0 at FF); the top's registers 0.2 ps after (SS) and
+                    5.4 ps before (FF) the block's mean arrival
+flat-timing         the tile pins at SS and FF in the func and shift modes,   pass
+                    within 3.9 ps (setup) and 3.2 ps (hold)
+scan-sim            eight chains of 13,496 to 13,513 flops, all 108,005 scan  pass
+                    flops, shifted 13,641 cycles
+xcheck              out_valid and scan_out known from cycle 2, on the RTL,    pass
+                    on the synthesized top and on the routed levels
+worst-paths         every group of the tile timed; worst from a register      pass
+                    +31.2 ps (decision), clock gate enables +158.5 ps
+scan-en-rule        both testbenches stopped by a ``scan_en`` change          pass
+lockstep            thirteen cases against release 1.0, no output difference  pass
+lockstep-fault      the merge's step enable without the replay start caught   pass
+power-record        every row of the power table read, sums within 0.1%       pass
+=================== ========================================================= =======
+
+The lock-step check and its fault run are described in their own run
+record ("Release 1.1 against release 1.0 in lock-step").

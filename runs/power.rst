@@ -217,5 +217,249 @@ run measures it.
 Release 1.1
 -----------
 
-The same tables for the release 1.1 layout, with the change from release
-1.0, follow once that layout is signed off.
+Release 1.1 draws 4.756 mW in tile 0 (run tile_signoff_7, SIGNOFF PASS),
+2.440 mW or 33.9% less than release 1.0, against the target of 6.1 mW. The
+block draws 80.1 mW (run top_signoff_6), which counts each tile with
+the 4.756 mW of the tile's own run, against the target of 102 mW.
+
+The changes were chosen by the release 1.0 tables. Flops took 47% of the
+tile and free-running flops 45%, at 1.40 uW each against 0.04 uW for a
+gated one, and the clock tree that drives them 28%. Each change was
+judged by the sign-off command's power check alone (``signoff run
+signoff/iso_tile.toml --only power``, its own ``--out``) on a tile routed
+with it and the changes before it, each in a checkout of its own. The
+first run rebuilt release 1.0 from its commit (3e1164d) and gave its
+figure exactly: its tables equal those of tile_signoff_6 above, row for
+row.
+
+========================  ===================================================  =====  ======
+Run                       Layout                                               mW     Change
+========================  ===================================================  =====  ======
+power_release10           release 1.0, rebuilt from commit 3e1164d             7.196       -
+power_window_chain        the window stages and look-ahead registers gated,    5.558  -1.638
+                          release 1.0 tree settings
+power_all_gates           the merge and result chain gated as well             5.404  -0.154
+tile_signoff_7            the tree settings of release 1.1                     4.756  -0.648
+========================  ===================================================  =====  ======
+
+- Window chain. The stage halves, the stream registers and the look-ahead
+  words load only with their valid (specification, Clock gating). The
+  unit fell from 2.572 to 1.211 mW, its free-running flops from 1,555 to
+  174, and the tile's from 2,296 to 915. The stage logic fell by 0.126 mW
+  too, since the held words no longer toggle it when no entry or word is
+  there. The gates added 0.148 mW, the gated flops 0.500 mW.
+- Merge and result chain. The merge fell from 0.197 to 0.121 mW and the
+  result chain from 0.341 to 0.249 mW, with 215 flops fewer running free.
+- Clock tree. With the release 1.0 settings the gated tile's tree had 150
+  inverters and 434 gate copies (1.800 and 0.556 mW) and missed the 150 to
+  190 ps window (191.9 to 212.2 ps in the flow's final report). The
+  settings of release 1.1 (tile clock tree record, release 1.1) gave 77
+  inverters and 321 gates, 1.236 and 0.518 mW, and 158 to 184 ps in the
+  block.
+
+Hold padding of the hop inputs was left as it is. Its 1,813 buffers draw
+0.224 mW, 4.7% of the tile. Fewer of them would need a later minimum input
+delay than the 30 ps before the edge that the tile's budgets take, which
+gives up hold margin at the tile edge.
+
+The tables below were written by ``make power-record`` from run
+tile_signoff_7, with ``POWER_BEFORE`` set to the folder of run
+power_release10.
+
+Power by unit, release 1.1 (mW):
+
+=====================================  =====  =====  ============  ========  =========  =======  =====  =========
+Unit                                   Cells  Flops  Free-running  Internal  Switching  Leakage  Total  Share (%)
+=====================================  =====  =====  ============  ========  =========  =======  =====  =========
+u_lane                                   110    110           110     0.169      0.043    0.000  0.212        4.5
+u_config                                 986    319            81     0.116      0.002    0.003  0.120        2.5
+u_capture                               1413    569            17     0.157      0.030    0.004  0.191        4.0
+u_sort16                               10682   2104             4     0.121      0.020    0.025  0.166        3.5
+u_sort4                                 1260    300             4     0.023      0.003    0.003  0.028        0.6
+u_exchange                              1321    964           124     0.233      0.006    0.006  0.245        5.1
+u_merge                                 1190    144             5     0.079      0.039    0.003  0.121        2.5
+u_window_chain                          8086   1555           174     0.866      0.319    0.014  1.199       25.2
+u_window_chain: all stages              6500   1088            35     0.491      0.223    0.011  0.725       15.2
+u_window_chain: stream registers         499    476            11     0.259      0.088    0.002  0.349        7.3
+u_window_chain: first-half registers     408    384            12     0.089      0.014    0.002  0.105        2.2
+u_window_chain: second-half registers    240    228            12     0.050      0.007    0.001  0.059        1.2
+u_window_chain: stage logic             5353      0             0     0.094      0.114    0.005  0.212        4.5
+u_window_chain: outside the stages      1586    467           139     0.374      0.096    0.003  0.474       10.0
+u_decide                                2062    384            76     0.118      0.008    0.004  0.130        2.7
+u_result_chain                           658    217           105     0.209      0.037    0.001  0.247        5.2
+tile level logic                         944      0             0     0.018      0.110    0.001  0.128        2.7
+clock tree                                77      0             0     0.220      1.014    0.002  1.236       26.0
+hold buffers                            3504      0             0     0.206      0.060    0.004  0.270        5.7
+other repair cells                      2994      0             0     0.041      0.299    0.012  0.353        7.4
+port buffers                             527      0             0     0.041      0.067    0.001  0.109        2.3
+fill, decap and taps                   35584      0             0     0.000      0.000    0.000  0.000        0.0
+total                                  71398   6666           700     2.617      2.055    0.083  4.756      100.0
+=====================================  =====  =====  ============  ========  =========  =======  =====  =========
+
+Change by unit from release 1.0 (mW):
+
+=====================================  ============  ===========  ======  =====  ======  ==========
+Unit                                   Cells before  Cells after  Before  After  Change  Change (%)
+=====================================  ============  ===========  ======  =====  ======  ==========
+u_lane                                          110          110   0.191  0.212  +0.021       +10.8
+u_config                                        979          986   0.125  0.120  -0.005        -4.2
+u_capture                                      1375         1413   0.228  0.191  -0.036       -16.0
+u_sort16                                      10794        10682   0.213  0.166  -0.047       -22.1
+u_sort4                                        1267         1260   0.034  0.028  -0.006       -17.3
+u_exchange                                     1334         1321   0.258  0.245  -0.013        -5.1
+u_merge                                        1186         1190   0.193  0.121  -0.072       -37.2
+u_window_chain                                 7958         8086   2.572  1.199  -1.374       -53.4
+u_window_chain: all stages                     6387         6500   1.876  0.725  -1.150       -61.3
+u_window_chain: stream registers                476          499   0.698  0.349  -0.349       -50.0
+u_window_chain: first-half registers            384          408   0.534  0.105  -0.429       -80.3
+u_window_chain: second-half registers           228          240   0.300  0.059  -0.241       -80.4
+u_window_chain: stage logic                    5299         5353   0.344  0.212  -0.132       -38.3
+u_window_chain: outside the stages             1571         1586   0.697  0.474  -0.223       -32.0
+u_decide                                       2159         2062   0.139  0.130  -0.009        -6.2
+u_result_chain                                  651          658   0.343  0.247  -0.096       -27.9
+tile level logic                                940          944   0.071  0.128  +0.057       +80.9
+clock tree                                      121           77   1.991  1.236  -0.755       -37.9
+hold buffers                                   3423         3504   0.259  0.270  +0.011        +4.4
+other repair cells                             3050         2994   0.461  0.353  -0.108       -23.5
+port buffers                                    527          527   0.117  0.109  -0.009        -7.4
+fill, decap and taps                          35172        35584   0.000  0.000  +0.000           -
+total                                         71046        71398   7.196  4.756  -2.440       -33.9
+=====================================  ============  ===========  ======  =====  ======  ==========
+
+Power by cell class, release 1.1 (mW):
+
+================================  =====  ========  =========  =======  =====  =========  =======
+Cell class                        Cells  Internal  Switching  Leakage  Total  Share (%)  uW each
+================================  =====  ========  =========  =======  =====  =========  =======
+flops behind a clock gate          5966     0.649      0.095    0.017  0.761       16.0    0.128
+free-running flops                  700     0.917      0.061    0.002  0.981       20.6    1.401
+clock tree inverters and buffers     77     0.220      1.014    0.002  1.236       26.0   16.051
+root delay cells                      0     0.000      0.000    0.000  0.000        0.0        -
+clock gates                         321     0.361      0.141    0.016  0.518       10.9    1.613
+hold buffers on input paths        2000     0.177      0.050    0.003  0.230        4.8    0.115
+other hold buffers                 1504     0.029      0.009    0.002  0.040        0.8    0.026
+other repair buffers               2719     0.039      0.296    0.011  0.347        7.3    0.127
+logic rebuilt by repair             275     0.002      0.003    0.001  0.006        0.1    0.023
+port buffers                        527     0.041      0.067    0.001  0.109        2.3    0.206
+logic                             21725     0.181      0.318    0.029  0.529       11.1    0.024
+fill, decap and taps              35584     0.000      0.000    0.000  0.000        0.0        -
+total                             71398     2.617      2.055    0.083  4.756      100.0        -
+================================  =====  ========  =========  =======  =====  =========  =======
+
+Change by cell class from release 1.0 (mW):
+
+================================  ============  ===========  ======  =====  ======  ==========
+Cell class                        Cells before  Cells after  Before  After  Change  Change (%)
+================================  ============  ===========  ======  =====  ======  ==========
+flops behind a clock gate                 4370         5966   0.161  0.761  +0.601      +374.0
+free-running flops                        2296          700   3.218  0.981  -2.238       -69.5
+clock tree inverters and buffers           121           77   1.991  1.236  -0.755       -37.9
+root delay cells                             0            0   0.000  0.000  +0.000           -
+clock gates                                314          321   0.378  0.518  +0.140       +37.0
+hold buffers on input paths               1872         2000   0.225  0.230  +0.005        +2.1
+other hold buffers                        1551         1504   0.033  0.040  +0.007       +19.7
+other repair buffers                      2693         2719   0.451  0.347  -0.105       -23.2
+logic rebuilt by repair                    357          275   0.010  0.006  -0.004       -36.0
+port buffers                               527          527   0.117  0.109  -0.009        -7.4
+logic                                    21773        21725   0.611  0.529  -0.082       -13.5
+fill, decap and taps                     35172        35584   0.000  0.000  +0.000           -
+total                                    71046        71398   7.196  4.756  -2.440       -33.9
+================================  ============  ===========  ======  =====  ======  ==========
+
+Power by component, release 1.1, as the report gives it and as the
+instances add up (mW):
+
+=============  ======  =========  =========  ==========
+Component      Report  Share (%)  Instances  Difference
+=============  ======  =========  =========  ==========
+internal        2.617       55.0      2.617      -0.000
+switching       2.055       43.2      2.055      +0.000
+leakage         0.083        1.7      0.083      +0.000
+clock           1.754       36.9      1.754      +0.000
+sequential      1.742       36.6      1.742      +0.000
+combinational   1.260       26.5      1.260      +0.000
+total           4.756      100.0      4.756      +0.000
+=============  ======  =========  =========  ==========
+
+Change by component from release 1.0, as the reports give it (mW):
+
+=============  ======  =====  ======  ==========
+Component      Before  After  Change  Change (%)
+=============  ======  =====  ======  ==========
+internal        4.440  2.617  -1.823       -41.1
+switching       2.680  2.055  -0.625       -23.3
+leakage         0.075  0.083  +0.008       +10.5
+clock           2.369  1.754  -0.615       -26.0
+sequential      3.379  1.742  -1.637       -48.4
+combinational   1.448  1.260  -0.188       -13.0
+total           7.196  4.756  -2.440       -33.9
+=============  ======  =====  ======  ==========
+
+The free-running flops left are 700. The lane's input registers (110) and
+the result chain's input word (64) load from the tile's ports, where a
+gate's enable would come from a hop input with 30 ps of hold budget; the
+exchange's hop registers, the decision's sums, the configuration's status
+counters and the window chain's bookkeeping (window start, limit and
+count, 76 flops, and its position counters) load in most cycles of a slot
+or count every cycle.
+
+Free-running flops by register, release 1.1 (mW):
+
+=================================================  =====  =====  =======
+Free-running register                              Flops  Total  uW each
+=================================================  =====  =====  =======
+u_result_chain/chain_data                             64  0.092    1.440
+u_lane/obj0_q                                         38  0.087    2.300
+u_lane/obj1_q                                         38  0.080    2.108
+u_decide/sum                                          64  0.077    1.208
+u_exchange/north_in_track                             34  0.045    1.311
+u_exchange/out_track                                  34  0.044    1.304
+u_exchange/south_in_track                             34  0.043    1.262
+u_lane/cmd_q                                          31  0.041    1.313
+u_window_chain/next_position                          32  0.039    1.227
+u_window_chain/window_limit                           28  0.033    1.188
+u_window_chain/window_count                           24  0.029    1.227
+u_window_chain/window_start                           24  0.029    1.189
+u_exchange/phase                                      19  0.025    1.293
+u_config/cand_drops                                   16  0.020    1.267
+u_config/read_drops                                   16  0.020    1.266
+u_config/truncated                                    16  0.020    1.264
+u_config/track_drops                                  16  0.020    1.254
+u_config/events                                       16  0.020    1.232
+u_window_chain/upcoming                                8  0.017    2.147
+u_window_chain/g_stage[*].u_stage/entry_out_valid     12  0.017    1.396
+37 other registers                                   136  0.182    1.335
+total                                                700  0.981    1.401
+=================================================  =====  =====  =======
+
+Hold buffers between an input and its first flops, by input, release 1.1
+(mW):
+
+==============  ============  =====  =======
+Input           Hold buffers  Total  uW each
+==============  ============  =====  =======
+dn_in_data               360  0.044    0.123
+up_in_obj0               347  0.083    0.240
+up_in_obj1               319  0.085    0.266
+up_in_cmd                274  0.005    0.017
+nbr_n_in_track           265  0.006    0.021
+nbr_s_in_track           207  0.000    0.002
+scan_up_in                67  0.000    0.001
+tile_id                   67  0.001    0.018
+scan_dn_in                57  0.006    0.109
+up_in_event               18  0.000    0.010
+nbr_n_in_valid             8  0.000    0.009
+nbr_s_in_valid             6  0.000    0.002
+up_in_rst                  6  0.000    0.003
+dn_in_valid                3  0.000    0.038
+scan_en                    3  0.000    0.001
+hop inputs              1813  0.224    0.123
+other inputs             187  0.007    0.036
+all inputs              2000  0.230    0.115
+==============  ============  =====  =======
+
+The clock tree is 77 SLVT inverters with no root delay cells, and the 321
+gates are ICGx5 copies of at most 24 flops each within 40 um. Tree and
+gates make the report's clock power, 1.754 mW. The tile level logic rose
+by 0.057 mW and the leakage by 0.008 mW; neither was traced further. The
+figures are tile 0's alone, as for release 1.0.

@@ -44,3 +44,14 @@ own_checks_final,both,project checks,,,,,,,pin-match vt-mix clock-report flat-ti
 ci_release,both,ci,,,,,,,.ci/run on a clean clone of 3e1164d with an empty HOME: exit 0 in 11 min 15 s (sharing the machine with the release run)
 make_signoff_release,both,signoff,200.9,0,6.8,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of 3e1164d: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 80 min 22 s
 handoff_release,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, Liberty and 12 SDC checks pass; exit 0; 3 min 23 s
+tile_final_6,tile,final,26.7,0,6.0,,0,5326,release 1.1 RTL with gates split to 24 and leaf clusters of 48 within 80 um; insertion 171.9 to 188.6 ps at SS (flow extraction) but 176.1 to 194.3 ps in the block's clock report; superseded
+tree_runs_11,tile,final,,,,,,,ten whole-flow tree runs from the placed tile of tile_final_6 on 4 threads measured on the sign-off extraction (runs/tile_clock_tree.rst release 1.1); var_D kept: gate runs of at most 40 um and leaf clusters of 32 within 50 um
+tile_final_7,tile,final,22.3,0,7.6,,0,5345,release 1.1 layout: tree of var_D on 8 threads; insertion 161.1 to 185.2 ps at SS (flow extraction); 158 to 184 ps from the tile pin in the block
+power_release10,tile,power,,,,,,,release 1.0 rebuilt from commit 3e1164d in a checkout of its own; sign-off power check alone: 7.196 mW with tables equal to tile_signoff_6; insertion 164.5 to 182.2 ps at SS as tile_final_4
+power_window_chain,tile,power,,,,,,,window stages and look-ahead gated on the release 1.0 tree settings; sign-off power check alone: 5.558 mW; insertion 179.9 to 202.6 ps at SS (flow extraction)
+power_all_gates,tile,power,,,,,,,merge and result chain gated as well on the release 1.0 tree settings; sign-off power check alone: 5.404 mW; insertion 191.9 to 212.2 ps at SS (flow extraction)
+tile_signoff_7,tile,signoff,31.2,0,7.6,,0,5312,SIGNOFF PASS (recorded) on tile_final_7; 53.56% utilization; IR 0.28%; 4.756 mW; mutants 30/30 and 18/20; 41 min on 8 threads
+top_final_6,top,final,,,,0,0,830,the top flow of release 1.0 built on tile_final_7; top registers -1.7 ps (SS) and -7.9 ps (FF) from the tiles' flops after 3 delay buffers
+top_signoff_6,top,signoff,190.2,0,6.1,0,0,830,SIGNOFF PASS (recorded) on top_final_6; IR 1.40%; 80.1 mW; mutants 26/30 and 16/20 (started before wrap_tail was added, so 102 survived); 61 min on 8 threads
+own_checks_11,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_7 and top_signoff_6: all pass; models within 3.9 ps of flat timing
+ci_trial_11,both,ci,,,,,,,.ci/run on a clean clone of a981957 with an empty HOME: make test passed in 10 min 38 s (sharing the machine with top_signoff_6)

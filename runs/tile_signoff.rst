@@ -287,3 +287,34 @@ for comparison: from ``tile_id[1]``          +53.6       13 (6)
 
 The window stages and the sorter's compare-exchange layers remain the tight
 internal paths, now with 46.8 ps and more at SS.
+
+Release 1.1 (tile_signoff_7)
+----------------------------
+
+The tile of run tile_final_7, with the clock gating of release 1.1 and its
+new tree, went through the whole sign-off run with ``--record`` on 8
+threads in 41 minutes, beside other runs:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 157 s
+   PASS  slack        30 of 30 items passed, 178 s
+   PASS  equiv        5 of 5 items passed, 257 s
+   PASS  rtl          6 of 6 items passed, 672 s
+   PASS  drc          3 of 3 items passed, 806 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  gatesim      24 of 24 items passed, 1426 s
+   PASS  power        3 of 3 items passed, 2414 s
+   PASS  ir           2 of 2 items passed, 2470 s
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +31.2 ps (``u_decide`` product, 1.0: +47.3 ps) and hold at
+FF +7.6 ps (a look-ahead register into stage 0's stream register by its
+scan input, 1.0: +6.8 ps). The cells take 5,312.4 um2 and with the well
+taps 53.56% of the core. The drop is 0.26% on VDD and 0.28% on VSS, and the
+power on the workload at TT is 4.756 mW (power record, Release 1.1). The
+mutant check caught 30 of 30 and 18 of 20 (run record "Mutants", Release
+1.1). ``make worst-paths`` on this run gives +31.2 ps for the decision and
++47.0 ps for the first half of a window stage (run record "The project's
+own checks", release 1.1).
+

@@ -149,3 +149,31 @@ levels                      the tile's report (tile_signoff_6) says PASS
 
 The survivors of the mutant draw are those of run record "Mutants"; the
 benches caught control mutant 91 this time.
+
+Release 1.1 (top_signoff_6)
+---------------------------
+
+The top of run top_final_6, built on the views of tile_final_7, went
+through the whole sign-off run with ``--record`` on 8 threads in 61
+minutes, of which the DRC windows took 50:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 36 s
+   PASS  equiv        6 of 6 items passed, 60 s
+   PASS  gatesim      24 of 24 items passed, 296 s
+   PASS  power        3 of 3 items passed, 338 s
+   PASS  ir           2 of 2 items passed, 392 s
+   PASS  mutants      2 of 2 items passed, 553 s
+   PASS  drc          3 of 3 items passed, 3682 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS on the tile models is +190.2 ps (``rst_n`` into the reset
+hold counter) and hold at FF +6.1 ps on a path from the same port. The drop from
+the M9 straps is 1.40% on VDD and 1.27% on VSS, and the block draws
+80.08 mW on the workload at TT, each tile counted with the 4.756 mW of its
+own run. The run started before the ``wrap_tail`` extra bench was added to
+the configuration, so its mutant check counted the twelve locked cases
+alone: 26 of 30 and 16 of 20.
+
