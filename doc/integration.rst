@@ -397,8 +397,9 @@ reads each in the router's timer on the released netlist with the kit's
 Liberty of its corner (at the top also the tile's LEF and model), where it
 must match every object, give back the 1000 ps (func) or 10000 ps (shift)
 period and leave no endpoint unconstrained. All twelve passed on release
-1.0, with the LEF, Liberty and pin match checks (run record "Hand-off views
-from a clean checkout", Release 1.0).
+1.1, with the LEF, Liberty and pin match checks and the comparison of both
+LEFs' pins with those of release 1.0 (run record "Hand-off views from a
+clean checkout", Release 1.1).
 
 Not checked
 -----------

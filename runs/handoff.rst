@@ -1,6 +1,31 @@
 Hand-off views from a clean checkout
 ====================================
 
+Release 1.1 (commit d187548)
+----------------------------
+
+``make handoff THREADS=14`` ran in the fresh clone of commit d187548 right
+after its release run of ``make signoff`` (run record "make signoff from a
+clean checkout", release 1.1), in the same way as for release 1.0 below.
+It took 2 minutes 46 seconds and ended with exit 0:
+
+.. code-block:: text
+
+   LEF CHECK PASS iso_tile   (530 LEF pins, 530 DEF pins, 602 shapes, outline 203.04 x 50.76 um)
+   LEF CHECK PASS iso_top
+   PIN MATCH PASS
+   LEF PINS PASS: iso_tile, 530 pins as release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+   LIBERTY CHECK PASS
+   HAND-OFF CHECK PASS       (12 SDC files, each read with check_setup clean; the top's with 2 accepted notes)
+
+Every view was checked as the table of release 1.0 below gives. The two
+``LEF PINS`` lines hold both new LEFs to the tables written from the
+release 1.0 LEFs (section "Pins against release 1.0"): every pin of the
+tile and the block has the name, direction, use, layer and rectangles of
+release 1.0, and the outlines are the same, so the release 1.0 LEFs' pins
+stand for release 1.1.
+
 Release 1.0 (commit 3e1164d)
 ----------------------------
 

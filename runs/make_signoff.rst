@@ -1,8 +1,78 @@
 make signoff from a clean checkout
 ==================================
 
-Release run (commit 3e1164d)
-----------------------------
+Release run of release 1.1 (commit d187548)
+-------------------------------------------
+
+``make signoff RELEASE=1 THREADS=14`` ran in a fresh clone of commit
+d187548 (release 1.1), with an empty ``build/`` folder and an empty
+``HOME``. It synthesized both levels, took the tile to GDS and its views at
+8 layout threads, took the block to GDS, ran the sign-off command with its
+release bars on the tile and then on the top, without ``--record``, so
+that every figure was compared with ``runs/signoff.csv``, and then the
+project's checks, now with ``scan-en-rule``, ``lockstep``,
+``lockstep-fault`` and ``power-record`` among them. It took 74 minutes 2
+seconds and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PIN MATCH PASS
+   VT MIX PASS
+   CLOCK REPORT PASS at SS
+   CLOCK REPORT PASS at FF
+   FLAT TIMING PASS at SS in func mode
+   FLAT TIMING PASS at FF in func mode
+   FLAT TIMING PASS at SS in shift mode
+   FLAT TIMING PASS at FF in shift mode
+   SCAN CHAINS PASS: 8 block chains
+   SCAN PASS: 8 chains shifted 13641 cycles
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   WORST PATHS PASS
+   EXIT 0 after 4442 s
+
+``scan-en-rule`` passed (both benches stopped by the bad ``scan_en``
+change), ``lockstep`` compared the thirteen cases and six random-start
+runs with no difference, ``lockstep-fault`` saw its broken copy fail, and
+``power-record`` read the tile's power table to 4.756 mW. Both reports give
+``"release": true``, and the top's bench counted the twelve locked cases
+alone, as the release bars require. The clean build gave the same
+synthesized netlists and final DEFs as the build that runs tile_signoff_7
+and top_signoff_6 judged (equal once date lines are left out), and every
+figure of the README's table came out the same:
+
+==============================  ====================  ====================
+Figure                          README                Release run
+==============================  ====================  ====================
+tile setup SS / hold FF         +31.2 / +7.6 ps       +31.2 / +7.6 ps
+top setup SS / hold FF          +190.2 / +6.1 ps      +190.2 / +6.1 ps
+IR drop, tile / top             0.28% / 1.40%         0.28% / 1.40%
+power, tile / block             4.76 / 80.1 mW        4.76 / 80.1 mW
+tile utilization                53.56%                53.56%
+tile pin to flop, SS            157.6 to 183.9 ps     157.6 to 183.9 ps
+block insertion, SS             464.3 to 493.4 ps     464.3 to 493.4 ps
+models against flat timing      3.9 / 3.2 ps          3.9 / 3.2 ps
+mutants, top / tile             86.7%, 80% / 100%,    86.7%, 80% / 100%,
+                                90%                   90%
+==============================  ====================  ====================
+
+With SIGNOFF PASS at both levels under the release bars, every project
+check passing and ``signoff/pending`` empty, release 1.1 is signed off at
+this commit. CI (``.ci/run``) passed on a clean clone of the same commit
+with an empty ``HOME`` in 10 minutes 25 seconds, beside the first 10
+minutes of an earlier start of the release run. That start ran in a clone
+outside the workspace, where the sign-off command found no lock folder and
+gave the lock check N/A. It was stopped after the tile's SIGNOFF PASS and
+run again from a clone in the workspace, so that the lock check ran, which
+is the run above.
+
+Release run of release 1.0 (commit 3e1164d)
+-------------------------------------------
 
 ``make signoff RELEASE=1 THREADS=14`` ran in a fresh clone of commit
 3e1164d (release 1.0), with an empty ``build/`` folder and an empty

@@ -55,3 +55,6 @@ top_final_6,top,final,,,,0,0,830,the top flow of release 1.0 built on tile_final
 top_signoff_6,top,signoff,190.2,0,6.1,0,0,830,SIGNOFF PASS (recorded) on top_final_6; IR 1.40%; 80.1 mW; mutants 26/30 and 16/20 (started before wrap_tail was added, so 102 survived); 61 min on 8 threads
 own_checks_11,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_7 and top_signoff_6: all pass; models within 3.9 ps of flat timing
 ci_trial_11,both,ci,,,,,,,.ci/run on a clean clone of a981957 with an empty HOME: make test passed in 10 min 38 s (sharing the machine with top_signoff_6)
+ci_release_11,both,ci,,,,,,,.ci/run on a clean clone of d187548 with an empty HOME: exit 0 in 10 min 25 s (sharing the machine with the release run)
+make_signoff_release_11,both,signoff,190.2,0,6.1,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of d187548: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 74 min 2 s
+handoff_release_11,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, LEF pins against release 1.0, Liberty and 12 SDC checks pass; exit 0; 2 min 46 s

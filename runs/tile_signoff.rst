@@ -318,3 +318,8 @@ mutant check caught 30 of 30 and 18 of 20 (run record "Mutants", Release
 +47.0 ps for the first half of a window stage (run record "The project's
 own checks", release 1.1).
 
+The rtl check notes that 248 of its 20,243 compare points, bits of the
+decision's ``product`` multiplier, rest on 20,000 random cycles rather
+than a proof. The project's ``make equiv-tile``, which every CI run makes,
+proves the placed tile equal to its RTL in full.
+
