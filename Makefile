@@ -89,7 +89,7 @@ TILE_CTS := $(TILE_RESULTS)/4_cts.odb
 tile-cts: $(TILE_CTS)
 
 $(eval $(call content_stamp,tile_cts,flow/iso_tile/pre_cts.tcl flow/iso_tile/clock_gates.tcl flow/iso_tile/post_cts.tcl \
-  flow/iso_tile/report_clock.tcl))
+  flow/iso_tile/report_clock.tcl flow/spare_cells.tcl))
 $(TILE_CTS): $(TILE_PLACED) $(call stamp,tile_cts)
 	$(call tile_stage,do-cts)
 
@@ -163,6 +163,7 @@ $(TILE_VIEWS)/iso_tile.lef: $(TILE_GDS)
 TOP_CONFIG := flow/iso_top/config.mk
 TOP_PLACE_SCRIPTS := $(TOP_CONFIG) flow/iso_top/tiles.tcl flow/iso_top/clock_pin.tcl \
   flow/iso_top/strip_taps.tcl flow/iso_top/pdn.tcl flow/iso_top/strip_region.tcl flow/iso_top/scan.tcl \
+  flow/iso_top/global_place.tcl flow/spare_cells.tcl \
   flow/dont_use.tcl flow/scan_swap.tcl flow/report_place.tcl
 top_stage = $(call layout,$(TOP_CONFIG),$(TOP_FLOW),iso_top,$(TOP_NETLIST),constraints/iso_top.sdc,$(1))
 

@@ -95,13 +95,19 @@ foreach chain $chains {
 close $summary
 close $listing
 
+# Spare flops stay out of the chains until an ECO joins one.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        incr flops
+        if {[string match spare_g* [$inst getName]]} {
+            incr spares
+        } else {
+            incr flops
+        }
     }
 }
 if {$total != $flops} {
     utl::error FLW 973 "The chains hold $total of the $flops scan flops."
 }
-utl::info FLW 974 "Traced 16 scan chains through all $flops scan flops, and the 8 chains turned in tile 15."
+utl::info FLW 974 "Traced 16 scan chains through all $flops scan flops, and the 8 chains turned in tile 15; $spares spare flops unscanned."

@@ -26,6 +26,7 @@ STRIP_CELLS = ("TIE", "TAPCELL", "BUF", "INV", "CKINV", "CKBUF")
 PARTNERS = [("up_in_", "up_out_"), ("dn_out_", "dn_in_"), ("nbr_s_in_", "nbr_n_out_"),
             ("nbr_s_out_", "nbr_n_in_"), ("scan_up_in", "scan_up_out"), ("scan_dn_out", "scan_dn_in")]
 WEST_PINS = ("clk", "scan_en", "tile_id")
+SPARE = re.compile(r"^spare_g\d+_")  # spare cells, outside the chains until an ECO
 
 
 def read_config(path):
@@ -345,7 +346,9 @@ def keep_top(stop):
 
 
 def check_flop_cover(netlist, chains, label, checks):
-    flops = [name for name, master in netlist.masters.items() if master.startswith("SDF")]
+    # Spare flops stay out of the chains until an ECO joins one.
+    spares = [name for name, master in netlist.masters.items() if master.startswith("SDF") and SPARE.match(name)]
+    flops = [name for name, master in netlist.masters.items() if master.startswith("SDF") and not SPARE.match(name)]
     count = {name: 0 for name in flops}
     for path in chains:
         for kind, inst, _ in path:
@@ -353,7 +356,8 @@ def check_flop_cover(netlist, chains, label, checks):
                 count[inst] = count.get(inst, 0) + 1
     missing = [name for name, n in count.items() if n == 0]
     doubled = [name for name, n in count.items() if n > 1]
-    checks.expect(f"all {len(flops)} scan flops on exactly one {label}", flops and not missing and not doubled,
+    checks.expect(f"all {len(flops)} scan flops on exactly one {label}, {len(spares)} spare flops on none",
+                  flops and not missing and not doubled and not [name for name in spares if count.get(name)],
                   f"{len(missing)} on none, such as {missing[:2]}; {len(doubled)} on more, such as {doubled[:2]}")
 
 

@@ -34,7 +34,9 @@ foreach tile $tiles {
     dict set flops $tile {}
 }
 dict set flops top {}
+# Spare flops have their clock pins tied low until an ECO joins one.
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match spare_g* [lindex [split [get_full_name $pin] /] end-1]]} continue
     set owner [lindex [split [get_full_name $pin] /] 0]
     if {![dict exists $tile_names $owner]} {
         set owner top

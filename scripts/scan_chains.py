@@ -14,6 +14,7 @@ OUTPUT_GATE = "scan_out_gate_"
 # A1 where A2 is high and B1 where B2 is high. Their selects are decided by
 # the tile's tie inputs (tile_id), evaluated for each tile instance.
 TURN_SELECT = re.compile(r"^scan_turn_\d+$")  # a select that is not constant passes nothing
+SPARE = re.compile(r"^\\?spare_g\d+_")  # spare cells, outside every chain until an ECO
 SELECT_PAIRS = (("A1", "A2"), ("B1", "B2"))
 SELECTS = ("A1", "A2", "B1", "B2")
 TIES = {"TIEHI": "1", "TIELO": "0"}
@@ -306,7 +307,12 @@ def main():
         return 1
     # Every scan flop of the block lies on one chain: a second tile that
     # turned its chains would shorten them all and still give 8 paths.
-    counts = {name: sum(1 for cell, _, _ in module["instances"] if cell.startswith("SDFH"))
+    # Spare flops stay out of the chains until an ECO joins one.
+    counts = {name: sum(1 for cell, instance, _ in module["instances"]
+                        if cell.startswith("SDFH") and not SPARE.match(instance))
+              for name, module in modules.items()}
+    spares = {name: sum(1 for cell, instance, _ in module["instances"]
+                        if cell.startswith("SDFH") and SPARE.match(instance))
               for name, module in modules.items()}
     flops = counts[options.top] + sum(counts[cell] for cell, _, _ in top["instances"] if cell in modules)
     chained = sum(int(re.search(r"chain_length\d+=(\d+)", line).group(1)) for line in lines)
@@ -314,7 +320,8 @@ def main():
         print(f"MISS the block chains hold {chained} flops of the block's {flops} scan flops")
         misses += 1
     else:
-        print(f"ok   the block chains hold all {flops} scan flops of the block")
+        unscanned = spares[options.top] + sum(spares[cell] for cell, _, _ in top["instances"] if cell in modules)
+        print(f"ok   the block chains hold all {flops} scan flops of the block; {unscanned} spare flops unscanned")
     if misses:
         print(f"SCAN CHAINS FAIL: {misses} misses")
         return 1

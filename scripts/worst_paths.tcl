@@ -65,6 +65,9 @@ foreach pin [all_registers -edge_triggered -data_pins] {
         continue
     }
     set register [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_g* [lindex [split $register /] end]]} {
+        continue
+    }
     set found [string match $port_fed $register]
     foreach {group pattern} $groups {
         if {!$found && [string match $pattern $register]} {

@@ -34,8 +34,20 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 estimate_parasitics -placement
 
+# SPARE CELLS
+# Detailed placement makes room around the groups.
+source $::env(PROJECT_DIR)/flow/spare_cells.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # REPAIR
-repair_timing_helper
+# Hold padding may take the library's hold buffers, which the platform bars
+# with every other weak cell. HB4 gives 1.6 times the delay of a BUFx2 for
+# its area at FF, so the hop inputs' padding takes fewer cells and less area.
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -58,7 +58,8 @@ proc clock_report::tile_pins {} {
 
 proc clock_report::register_pins {} {
     lmap pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "iso_tile"} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] eq "iso_tile" || [string match spare_g* [get_full_name $cell]]} continue
         set pin
     }
 }

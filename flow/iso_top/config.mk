@@ -69,9 +69,24 @@ export PDN_TCL = $(HOOKS)/pdn.tcl
 # once global placement has placed them; scan_en reaches the tiles through
 # buffers in the clock strip.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_OUTPUT_GATE = AND2x2_ASAP7_75t_L
+
+# SPARE CELLS
+# One row of 15 groups along the band below tile 0, which holds all of the
+# top's logic but the clock strip's. Every cell of the band then lies
+# within 18.5 um of a whole group. The mix follows the top's own netlist
+# (specification, Spare cells).
+export SPARE_AREA = 0.54 0.54 210.276 20.25
+export SPARE_COLUMNS = 15
+export SPARE_ROWS = 1
+export SPARE_CELLS = INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
+  OAI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L OA222x2_ASAP7_75t_L AO32x1_ASAP7_75t_L \
+  XOR2x2_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
 
 # CLOCK TREE
 # The column tree is built by hand with a repeater every 220 um or less;
