@@ -517,6 +517,12 @@ handoff: tile-views top-abstract
 	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
 	cp $(call handoff_run,iso_top)/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
 	cp $(call handoff_run,iso_top)/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
+	$(PYTHON) scripts/spare_cells.py write iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt
+	$(PYTHON) scripts/spare_cells.py write iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	  -o $(HANDOFF_DIR)/iso_top/iso_top_spares.txt
+	$(PYTHON) scripts/spare_cells.py clocks iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spare_clocks.txt
+	$(PYTHON) scripts/spare_cells.py clocks iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	  -o $(HANDOFF_DIR)/iso_top/iso_top_spare_clocks.txt
 	$(MAKE) --no-print-directory handoff-sdc handoff-check
 	ls -l $(HANDOFF_DIR)/*
 
@@ -584,6 +590,10 @@ handoff-check:
 	  || status=1; \
 	$(foreach level,iso_tile iso_top,$(foreach mode,$(handoff_modes),$(foreach pair,$(view_corners),\
 	  $(call check_sdc,$(level),$(mode),$(pair))))) \
+	$(PYTHON) scripts/spare_cells.py check iso_tile $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt $(CHECK_TILE_DEF) \
+	  $(TIMING_LEFS) || status=1; \
+	$(PYTHON) scripts/spare_cells.py check iso_top $(HANDOFF_DIR)/iso_top/iso_top_spares.txt $(CHECK_TOP_DEF) \
+	  $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef || status=1; \
 	if [ $$status -eq 0 ]; then echo "HAND-OFF CHECK PASS"; else echo "HAND-OFF CHECK FAIL"; fi; \
 	exit $$status
 
