@@ -343,6 +343,17 @@ POWER_BEFORE ?=
 power-record:
 	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) $(POWER_BEFORE)
 
+# AREA RECORD
+# The tile's cell area by unit, cell class and hold path, and its
+# utilization, from the routed netlist and the DEF beside it, and the change
+# from the netlist in AREA_BEFORE when one is given.
+.PHONY: area-record
+AREA_NETLIST ?= $(TILE_RESULTS)/6_final.v
+AREA_BEFORE ?=
+
+area-record:
+	$(PYTHON) scripts/area_breakdown.py $(AREA_NETLIST) $(AREA_BEFORE) --lef $(CELL_LEFS)
+
 # SCAN ENABLE RULE
 # Both benches assert the rule that the flow's multicycle paths from scan_en
 # rely on. This target shows each assertion failing on a bad input and passes

@@ -23,6 +23,7 @@ CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clkload|clock_root_delay)")
 ROOT_DELAY = re.compile(r"^clock_root_delay")
 HOP_INPUT = re.compile(r"^(up_in_|dn_in_|nbr_[ns]_in_)")
 STAGE = re.compile(r"^u_window_chain/g_stage\[\d+\]\.u_stage/")
+SPARE = re.compile(r"^spare_g\d+_")
 
 # Window stage registers by the half that writes them, with their clock gates.
 STAGE_PARTS = [
@@ -34,7 +35,7 @@ STAGE_PARTS = [
 CLASS_ORDER = ["flops behind a clock gate", "free-running flops", "clock tree inverters and buffers",
                "root delay cells", "clock gates", "hold buffers on input paths", "other hold buffers",
                "other repair buffers", "logic rebuilt by repair", "port buffers", "logic",
-               "fill, decap and taps"]
+               "spare cells", "fill, decap and taps"]
 
 
 class InputError(Exception):
@@ -240,6 +241,8 @@ def leaf_of(name):
 
 def cell_class(name, cell, sources, tree, padding):
     leaf = leaf_of(name)
+    if SPARE.match(name):
+        return "spare cells"
     if PHYSICAL.match(cell):
         return "fill, decap and taps"
     if FLOP.match(cell):
@@ -269,7 +272,7 @@ def unit_of(name, kind):
         return "other repair cells", None
     if kind == "port buffers":
         return "port buffers", None
-    if kind == "fill, decap and taps":
+    if kind in ("fill, decap and taps", "spare cells"):
         return kind, None
     if "/" not in name or not name.startswith("u_"):
         return "tile level logic", None
@@ -338,12 +341,15 @@ def breakdown(folder):
         raise InputError(f"{len(changed)} of the netlist's instances have another cell in the power table, "
                          f"such as {changed[0]}")
 
-    drivers, sinks = connect(instances)
-    sources, tree = trace_clocks(inputs, instances, drivers)
-    clock_nets = {pins["CLK"] for cell, pins in instances.values() if "CLK" in pins}
+    # Spare cells are tied off and clocked by nothing; they are left out of
+    # the tracing and get a class of their own.
+    logic = {name: entry for name, entry in instances.items() if not SPARE.match(name)}
+    drivers, sinks = connect(logic)
+    sources, tree = trace_clocks(inputs, logic, drivers)
+    clock_nets = {pins["CLK"] for cell, pins in logic.values() if "CLK" in pins}
     for name in tree:
-        clock_nets.update(instances[name][1].values())
-    reached = input_paths(inputs, instances, drivers, sinks, clock_nets)
+        clock_nets.update(logic[name][1].values())
+    reached = input_paths(inputs, logic, drivers, sinks, clock_nets)
     padding = set().union(*reached.values()) if reached else set()
 
     units = defaultdict(zero)
@@ -416,7 +422,7 @@ def ordered_units(units):
     named = [unit for unit in UNIT_ORDER if unit in units]
     others = sorted(unit for unit in units if unit.startswith("u_") and unit not in UNIT_ORDER)
     tail = [unit for unit in ("tile level logic", "clock tree", "hold buffers", "other repair cells",
-                              "port buffers", "fill, decap and taps") if unit in units]
+                              "port buffers", "spare cells", "fill, decap and taps") if unit in units]
     return named + others + tail
 
 
