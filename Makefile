@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco.mk
 
 PYTHON ?= python3
 
@@ -119,6 +120,43 @@ $(TILE_FINAL): $(TILE_ROUTED) $(call stamp,tile_final)
 
 $(TILE_GDS): $(TILE_FINAL)
 	$(call tile_stage,do-gds)
+
+# METAL-ONLY ECO
+# A patch on the released routed tile, in a flow variant of its own: the
+# patch's edits and the touched nets routed again (flow/eco.tcl), then the
+# flow's own final report and GDS. ECO_START may name another release's
+# results folder.
+.PHONY: eco-trial eco-trial-signoff eco-candidates
+ECO_START ?= $(TILE_RESULTS)
+ECO_PATCH ?= flow/iso_tile/eco_trial.patch
+ECO_VARIANT ?= eco_trial
+ECO_RESULTS = $(TILE_FLOW)/results/asap7/iso_tile/$(ECO_VARIANT)
+tile_eco = $(call eco_layout,$(TILE_CONFIG),$(TILE_FLOW),$(ECO_START),$(ECO_PATCH),$(ECO_VARIANT),$(1))
+
+eco-trial: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_START)/6_final.def $(ECO_PATCH) flow/eco.tcl
+	rm -rf $(ECO_RESULTS) $(TILE_FLOW)/logs/asap7/iso_tile/$(ECO_VARIANT) $(TILE_FLOW)/reports/asap7/iso_tile/$(ECO_VARIANT)
+	$(call tile_eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco)
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb $(call stamp,tile_final)
+	$(call tile_eco,do-finish)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(call tile_eco,do-gds)
+
+# The whole sign-off run of the trial, against the release it started from.
+eco-trial-signoff: eco-trial
+	signoff run signoff/iso_tile_eco.toml -D release=$(ECO_START) -D eco=$(ECO_RESULTS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/iso_tile_eco
+
+# Registers whose input cone the spares of a nearby group can rebuild, on
+# the routed tile at SS and FF. With DRAFT_REGISTER and DRAFT_PATCH in the
+# environment, a draft patch is written for one of them.
+eco-candidates: $(TILE_FINAL)
+	$(call timer,scripts/eco_candidates.tcl,$(CHECKS_DIR)/eco/candidates.log,LEFS="$(TIMING_LEFS)" \
+	  SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" DEF=$(TILE_FINAL) \
+	  SPEF=$(TILE_RESULTS)/6_final.spef SDC=constraints/iso_tile.sdc CANDIDATES=$(CHECKS_DIR)/eco/candidates.tsv)
 
 # Abstract of the placed tile, which the top places as a macro until the
 # routed tile exists. Each corner's timing view is written in a session of
