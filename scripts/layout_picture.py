@@ -19,6 +19,8 @@ UNITS = [
 UNIT_COLORS = [0x1f77b4, 0x2ca02c, 0x9467bd, 0xff7f0e, 0xd62728]
 OTHER_COLOR = 0x9a9a9a          # port, hold and clock buffers of a tile
 TOP_COLOR = 0x202020            # cells of the top itself
+SPARE_COLOR = 0xe7298a          # spare cells of either level
+SPARE = "spare_g"
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 # DRAWING LAYERS
@@ -28,6 +30,7 @@ FRAME_LAYER = db.LayerInfo(3, 0)
 TOP_LAYER = db.LayerInfo(4, 0)
 OTHER_LAYER = db.LayerInfo(5, 0)
 MARK_LAYER = db.LayerInfo(6, 0)
+SPARE_LAYER = db.LayerInfo(7, 0)
 UNIT_LAYERS = [db.LayerInfo(10 + index, 0) for index in range(len(UNITS))]
 
 # DEF orientations as rotations and mirrors of the master
@@ -118,7 +121,10 @@ def build_cell(layout, design, sizes, macros, top_cells, floorplan):
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        layer = TOP_LAYER if top_cells else unit_layer(name)
+        if name.startswith(SPARE):
+            layer = SPARE_LAYER
+        else:
+            layer = TOP_LAYER if top_cells else unit_layer(name)
         left, bottom = round(x * scale), round(y * scale)
         cell.shapes(layout.layer(layer)).insert(
             db.Box(left, bottom, left + round(width / layout.dbu), bottom + round(height / layout.dbu)))
@@ -205,6 +211,7 @@ def main():
     for layer, color in zip(UNIT_LAYERS, UNIT_COLORS):
         style(view, layer, color)
     style(view, TOP_LAYER, TOP_COLOR)
+    style(view, SPARE_LAYER, SPARE_COLOR)
     style(view, MARK_LAYER, 0x000000, dither=1, width=2)
 
     view.max_hier()
