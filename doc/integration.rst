@@ -11,10 +11,70 @@ specified in *Tocantins-ISO interface*, and the structure, floorplan and
 clocking in *Tocantins-ISO specification*.
 
 The sizes and delays below are measured on the routed block of release
-1.1, each with the run or check that gave it: the layouts of runs
-tile_final_7 and top_final_6, the sign-off runs tile_signoff_7 and
-top_signoff_6 and the project's checks on them. The run records in the
+1.2, each with the run or check that gave it: the layouts of runs
+tile_final_8 and top_final_7, the sign-off runs tile_signoff_8 and
+top_signoff_7 and the project's checks on them. The run records in the
 repository hold the details.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a drop-in for release 1.1 that can take a functional fix in
+the metal layers alone. The outline, the ports and every pin of the block
+and the tile keep the name, layer and place of release 1.0, which ``make
+handoff-check`` checks. What changed for the chip team:
+
+- Spare cells. Each tile holds 36 groups of 13 spare cells and each top 15
+  groups (specification, Spare cells), with their inputs tied low, their
+  outputs open, and their places fixed. ``make handoff`` lists every spare
+  cell by instance, cell and place (``iso_tile_spares.txt``,
+  ``iso_top_spares.txt``) and, for every spare flop, the nearest leaf clock
+  nets (``*_spare_clocks.txt``). See Metal-only ECOs.
+- Hold padding. Hold repair in the tile now uses the library's hold
+  buffers (HB1xp67 to HB4xp67), which pay for the spares' area (area
+  record, Release 1.2). The tile's netlist, SPEF and Liberty models are new,
+  so use those of this release together.
+- Power. The block draws 77.9 mW on the workload at TT instead of
+  80.1 mW, and a tile 4.61 mW instead of 4.76 mW (see Supply). Each tile
+  is counted at tile 0's figure.
+- Scan. The spare flops are scan flops outside the chains, so the chains
+  keep their lengths and inversion.
+
+The RTL is that of release 1.1, and the behaviour at the ports is
+unchanged. The locked testbench passes bit for bit on the new layout.
+
+Metal-only ECOs
+---------------
+
+A fix that the spares can build is made on the released routed database
+by the flow's ECO stage, as a flow variant of its own:
+
+#. Write a patch, one edit a line: ``net NET``, ``disconnect INST/PIN
+   NET``, ``connect INST/PIN NET`` and ``rename INST NAME``. Each
+   ``disconnect`` names the net that the pin is on, so a patch made for
+   another layout stops at once. ``make eco-candidates`` lists the
+   registers whose input cone a nearby group can rebuild, and drafts a
+   patch for one of them with ``DRAFT_REGISTER`` and ``DRAFT_PATCH``.
+#. Join a rebuilt register's clock pin to the leaf net that the spare
+   clock list gives: the output of the clock gate with the enable it needs,
+   or a free-running leaf. Give it the replaced flop's ``SI`` and ``SE``
+   nets and output net, and swap the two cells' names, so that the
+   equivalence checks pair it with the RTL register and the chain keeps its
+   length. Tie the inputs of every cell that leaves the logic to the
+   group's ``spare_g<NN>_low`` net.
+#. ``make eco-trial ECO_START=FOLDER ECO_PATCH=FILE ECO_VARIANT=NAME``
+   applies the patch, routes the touched nets again on M2 to M5 and writes
+   the GDS. The cells, fill included, keep their places.
+#. ``make eco-trial-signoff`` runs the sign-off command with
+   ``signoff/iso_tile_eco.toml``, whose frozen check holds the ports, pins,
+   outline and every cell of the release. Only the wiring from the cells'
+   pins up to M5 may change.
+
+The trial ECO of this release rebuilt a counter bit of the tile's
+configuration and its logic from four spare gates and a spare flop, and
+passed the whole sign-off run with the frozen check (run record
+"Metal-only ECO trial"). The top's spares are listed and checked in the
+same way, but no top ECO has been tried.
 
 Changes in release 1.1
 ----------------------
@@ -60,7 +120,7 @@ Abutment
 The tiles are identical and placed upright, so the north pins of tile k meet
 the south pins of tile k+1 straight across the channel.
 
-.. list-table:: Column geometry (top_final_6)
+.. list-table:: Column geometry (top_final_7)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -171,7 +231,7 @@ The block has a single clock domain. The clock enters at the south-west
 corner, runs up the clock strip in a balanced column tree to one pin on the
 west edge of each tile, and reaches every flop through the tile's own tree.
 
-.. list-table:: Clock figures (``make clock-report`` on top_signoff_6)
+.. list-table:: Clock figures (``make clock-report`` on top_signoff_7)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -181,32 +241,32 @@ west edge of each tile, and reaches every flop through the tile's own tree.
      - FF
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 464.3 to 493.4 ps
-     - 320.1 to 344.1 ps
+     - 464.1 to 492.8 ps
+     - 317.4 to 343.3 ps
    * - tile ``clk`` pin to every flop of the tile
      - 150 to 190 ps (SS)
-     - 157.6 to 183.9 ps
-     - 108.6 to 129.6 ps
+     - 157.3 to 183.3 ps
+     - 106.1 to 129.0 ps
    * - mean arrival at the block's registers
      - \-
-     - 477.5 ps
-     - 330.7 ps
+     - 477.8 ps
+     - 330.8 ps
    * - the top's registers against that mean
      - \-
-     - +0.2 ps
-     - -5.4 ps
+     - +3.2 ps
+     - -0.5 ps
    * - skew within a tile
      - 80 ps
-     - 25.6 ps
-     - 20.5 ps
+     - 25.2 ps
+     - 22.3 ps
    * - skew across the block
      - 100 ps
-     - 29.0 ps
-     - 24.0 ps
+     - 28.7 ps
+     - 25.9 ps
 
 The correlator balances its six blocks to one arrival at their registers,
 within the 595 ps that the clock may take to the farthest flop. The figure to
-balance to is the block's mean arrival: 477.5 ps at SS and 330.7 ps at FF
+balance to is the block's mean arrival: 477.8 ps at SS and 330.8 ps at FF
 from the ``clk`` pin. The port budgets count from that mean, and each
 hand-off constraint file names the register whose arrival stands for it
 (``-reference_pin``).
@@ -229,14 +289,14 @@ top.
      - VDD
      - VSS
      - Power
-   * - tile, from its M5 pins (tile_signoff_7)
-     - 0.26%
-     - 0.28%
-     - 4.76 mW
-   * - block, from the M9 straps (top_signoff_6)
-     - 1.40%
+   * - tile, from its M5 pins (tile_signoff_8)
+     - 0.29%
+     - 0.30%
+     - 4.61 mW
+   * - block, from the M9 straps (top_signoff_7)
+     - 1.47%
      - 1.27%
-     - 80.1 mW
+     - 77.9 mW
 
 Timing the block
 ----------------
@@ -244,10 +304,10 @@ Timing the block
 The block has no timing model of its own. The chip times it from the
 block's routed netlist and SPEF, with each tile instance as the tile's
 Liberty model at SS, TT or FF, and with the block's constraint file of the
-mode and corner. On the sign-off run of the top (top_signoff_6) every
+mode and corner. On the sign-off run of the top (top_signoff_7) every
 path meets timing at every corner in both modes:
 
-.. list-table:: Block slack on the tile models (top_signoff_6)
+.. list-table:: Block slack on the tile models (top_signoff_7)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -256,18 +316,18 @@ path meets timing at every corner in both modes:
      - TT
      - FF
    * - setup, func
-     - +190.2
-     - +299.5
-     - +352.0
+     - +169.6
+     - +289.3
+     - +353.9
    * - hold, func
-     - +30.2
-     - +15.7
-     - +6.1
+     - +29.2
+     - +15.6
+     - +8.3
 
 The models agree with flat timing of the whole block (the top's and every
 tile's netlist and parasitics) on every tile-boundary pin. ``make
 flat-timing`` compares the worst setup and hold slack through each of the
-8,432 tile pins: within 3.9 ps (setup) and 3.2 ps (hold) at SS and FF, in
+8,432 tile pins: within 3.8 ps (setup) and 2.8 ps (hold) at SS and FF, in
 the functional and the shift mode, against a limit of 10 ps. Both views are
 timed with the same constraints, those that the model view resolves, as in
 the hand-off files. No scan path leaves a tile and enters it again, since
@@ -315,7 +375,7 @@ tiles 15 to 0, then through 168 or 169 of the top's registers and an AND
 gate with ``scan_en`` to ``scan_out[i]``. ``scan_out`` is therefore low
 while ``scan_en`` is low.
 
-.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_6)
+.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_7)
    :header-rows: 1
    :widths: 30 70
 
@@ -380,6 +440,10 @@ block).
      - ``func`` and ``shift``, each at SS, TT and FF, in ps and fF
      - the same
      - built
+   * - spare cells
+     - ``iso_tile_spares.txt``, ``iso_tile_spare_clocks.txt``
+     - ``iso_top_spares.txt``, ``iso_top_spare_clocks.txt``
+     - built, checked against the routed DEFs
 
 ``make handoff`` builds all of them from a clean checkout of the repository
 and the installed tools, in about 9 minutes on 8 threads, or in about 3

@@ -474,8 +474,9 @@ Tile outline
 ~~~~~~~~~~~~
 
 Utilization is the area of the placed cells and well taps over the core
-area, as the sign-off command's placement check gives it. Fill and decap
-cells are not counted. The 54% target holds for the routed tile.
+area, as the sign-off command's placement check gives it. Spare cells are
+counted, and fill and decap cells are not. The 54% target holds for the
+routed tile.
 
 The plan took 4,300 um2 of cells, which at 54% utilization needs about
 7,960 um2, or 178 x 44.5 um at four to one. The first placed tile is larger.
@@ -847,6 +848,160 @@ shift simulation takes each chain's parity from the layout.
 clock strip. It may change only at or after a rising edge of ``clk`` and at
 least 9.6 ns before the next one, because synthesis and layout time its paths
 over ten 1.0 ns cycles less the 400 ps input delay.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells, so that a functional fix after
+tape-out can be made in the metal layers alone. Every group holds the same
+cells, all in LVT. Inputs are tied to the group's own TIELO cell (net
+``spare_g<NN>_low``) and outputs are left open. A TIEHI cell, whose output is
+also open, gives an ECO a constant one. Each group sits at one point of a
+regular lattice, in two abutted rows, and is locked in place and marked
+dont_touch, so neither placement nor timing repair moves, resizes or
+removes it. Instances are named ``spare_g<NN>_<kind>``, with the groups
+numbered from the south-west corner, west to east and then north.
+
+The mix follows the cells that the synthesized netlists use most, with the
+kinds that an ECO needs besides. A rebuilt register takes the scan flop,
+because every register of the block is one.
+
+.. list-table:: Group mix (cells a group; uses in the synthesized netlist)
+   :header-rows: 1
+   :widths: 22 10 10 18 18 22
+
+   * - Cell
+     - Tile
+     - Top
+     - Tile netlist
+     - Top netlist
+     - Reason
+   * - INVx1
+     - 2
+     - 2
+     - 6,849
+     - 1,149
+     - most used
+   * - AO32x1
+     - 1
+     - 1
+     - 6,185
+     - 133
+     - window chain selects
+   * - SDFHx1
+     - 1
+     - 1
+     - 6,610 DFFHQNx1
+     - 1,349 DFFHQNx1
+     - the scan flop of every register
+   * - OA22x2
+     - 1
+     -
+     - 870
+     - 0
+     - tile logic
+   * - AO21x1
+     - 1
+     -
+     - 727
+     - 46
+     - tile logic
+   * - OA222x2
+     -
+     - 1
+     - 252
+     - 208
+     - top logic
+   * - OAI22x1
+     -
+     - 1
+     - 78
+     - 115
+     - top logic
+   * - AND2x2
+     - 1
+     - 1
+     - 409
+     - 61
+     - gating terms
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 1 each
+     - 149, 254
+     - 41, 58
+     - any function
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 1 each
+     - 51, 158
+     - 3, 28
+     - inverting complex gates
+   * - XOR2x2
+     - 1
+     - 1
+     - 125
+     - 5
+     - parity and compares
+   * - BUFx2
+     - 1
+     - 1
+     - 40
+     - 0
+     - repeater or delay
+   * - TIELO, TIEHI
+     - 1 each
+     - 1 each
+     -
+     -
+     - input ties, constant one
+
+The tile holds 36 groups on a lattice of 12 by 3 points over its core, so
+every cell of the tile, in every unit band, lies within 20 um (Manhattan,
+centre to centre) of every cell of some group. They are added once the
+clock tree is built and before timing repair, with detailed placement
+making room around them. Added after global placement instead, they moved
+the flops and gates enough for the tree builder to build another tree,
+4 ps later at the latest flops. The tile's spares, ties aside, take
+55.1 um2, 1.04% of its 5,288 um2 of standard cells (run tile_final_8), and
+count in its utilization.
+
+The top holds 15 groups in one row along the band below tile 0, which
+holds all of its logic but the clock strip's. Every cell of the band lies
+within 20 um of a whole group. The column tree's buffers, the ``scan_en``
+buffers and the ``tile_id`` ties in the clock strip are left out of that
+rule: they stand beside the column, 800 um from the band, and are repeaters
+and ties that an ECO would not rebuild. The top's spares take 24.3 um2,
+2.8% of its 867 um2 of standard cells (run top_final_7). They are placed after global placement, and the top's
+register tree, built afterwards to the tiles' mean arrival, met it within
+0.7 ps at SS and 2.1 ps at FF in the flow's estimate.
+
+``make handoff`` lists every spare cell by instance, cell and place, and
+``make handoff-check`` holds the lists to the routed DEFs, with the ties,
+the open outputs, the 20 um spread and the 1% share.
+
+Clocking a spare flop. An ECO joins the spare flop's clock pin to a leaf
+net of the level's tree near its group: in the tile, the output of the
+clock gate whose enable the new register needs, or the output of a leaf
+inverter for a register that runs free. The flop then takes that net's
+arrival, that of the flops already on it, which lie inside the 150 to
+190 ps window. ``make handoff`` lists the nearest leaf nets of each kind for
+every spare flop (``iso_tile_spare_clocks.txt``, from pin to pin). In the
+tile every group has a gated leaf within 3.4 um and a free-running one
+within 16.2 um (run tile_final_8). The top has no gates: its groups reach a
+leaf of its register tree within 8.3 um in the middle of the band and
+within 44.4 um at its ends (run top_final_7). In the trial ECO (run
+record "Metal-only ECO trial") the joined spare flop read 169.5 ps from the
+tile pin at SS, where the register that it replaced read 168.0 ps.
+
+Scan. A spare flop is outside the chains and is listed as unscanned in the
+scan trace. An ECO that rebuilds a register takes over its place in the
+chain: the spare flop's ``SI`` and ``SE`` join the nets of the replaced
+flop's, and its ``QN`` drives the replaced flop's output net, so the chain
+keeps its length and inversion. A register that an ECO adds stays
+unscanned.
+
+The ECO itself is a stage of the flow (integration notes, Metal-only
+ECOs).
 
 Power grid
 ----------

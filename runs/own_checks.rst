@@ -280,3 +280,41 @@ power-record        every row of the power table read, sums within 0.1%       pa
 
 The lock-step check and its fault run are described in their own run
 record ("Release 1.1 against release 1.0 in lock-step").
+
+Checks on the release 1.2 layouts (tile_signoff_8, top_signoff_7)
+-----------------------------------------------------------------
+
+The same checks ran on the netlists and parasitics of runs tile_signoff_8
+and top_signoff_7, one after the other in 15 minutes, beside the end of
+the top's sign-off run. Every check passed:
+
+=================== ========================================================= =======
+Check               Result                                                    Verdict
+=================== ========================================================= =======
+pin-match           261 pins a side, every pair of abutting tiles on one net, pass
+                    wired straight across the channel
+vt-mix              SLVT 11.6% (tile), 2.3% (top), 11.5% (block); tile        pass
+                    utilization 53.31%, spare cells counted
+clock-report        insertion 464.1 to 492.8 ps at SS; tile pin to flop 157.3 pass
+                    to 183.3 ps at SS over the sixteen tiles; skew at most
+                    25.2 ps in a tile (22.3 at FF) and 28.7 ps in the block
+                    (25.9 at FF); the top's registers 3.2 ps after (SS) and
+                    0.5 ps before (FF) the block's mean arrival; the spare
+                    flops, whose clock pins are tied, left out
+flat-timing         the tile pins at SS and FF in the func and shift modes,   pass
+                    within 3.8 ps (setup) and 2.8 ps (hold)
+scan-sim            eight chains of 13,496 to 13,513 flops, all 108,005 scan  pass
+                    flops but the 591 spare flops, shifted 13,641 cycles
+xcheck              out_valid and scan_out known from cycle 2                 pass
+worst-paths         every group of the tile timed; worst from a register      pass
+                    +43.7 ps (decision), clock gate enables +238.5 ps
+scan-en-rule        both testbenches stopped by a ``scan_en`` change          pass
+lockstep            thirteen cases against release 1.0, no output difference  pass
+lockstep-fault      the merge's step enable without the replay start caught   pass
+power-record        every row of the power table read, sums within 0.1%,      pass
+                    spare cells a class of their own
+=================== ========================================================= =======
+
+The RTL of release 1.2 is that of release 1.1, so the lock-step check
+compares the same pair of RTL as before.
+

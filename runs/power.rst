@@ -254,8 +254,10 @@ tile_signoff_7            the tree settings of release 1.1                     4
   inverters and 434 gate copies (1.800 and 0.556 mW) and missed the 150 to
   190 ps window (191.9 to 212.2 ps in the flow's final report). The
   settings of release 1.1 (tile clock tree record, release 1.1) gave 77
-  inverters and 321 gates, 1.236 and 0.518 mW, and 158 to 184 ps in the
-  block.
+  inverters and 321 clock gates, 1.236 and 0.518 mW, and 158 to 184 ps in
+  the block. The 321 are the ICGx5 cells of the routed netlist: the RTL's
+  101 gates, each of which keeps one group of its flops, and 220 copies
+  that the split made for the other groups.
 
 Hold padding of the hop inputs was left as it is. Its 1,813 buffers draw
 0.224 mW, 4.7% of the tile. Fewer of them would need a later minimum input
@@ -458,8 +460,51 @@ other inputs             187  0.007    0.036
 all inputs              2000  0.230    0.115
 ==============  ============  =====  =======
 
-The clock tree is 77 SLVT inverters with no root delay cells, and the 321
-gates are ICGx5 copies of at most 24 flops each within 40 um. Tree and
-gates make the report's clock power, 1.754 mW. The tile level logic rose
+The clock tree is 77 SLVT inverters with no root delay cells. The routed
+netlist holds 321 ICGx5 clock gates, the RTL's 101 and 220 copies, each
+driving at most 24 flops within 40 um. Tree and gates make the report's
+clock power, 1.754 mW. The tile level logic rose
 by 0.057 mW and the leakage by 0.008 mW; neither was traced further. The
 figures are tile 0's alone, as for release 1.0.
+
+Release 1.2
+-----------
+
+Release 1.2 draws 4.613 mW in tile 0 (run tile_signoff_8, SIGNOFF PASS),
+against 4.756 mW in release 1.1, and the block 77.93 mW against 80.08 mW (run top_signoff_7, each of the sixteen tiles
+counted at tile 0's figure). Its RTL and
+clock tree are those of release 1.1. The change is in the hold padding,
+which now takes the library's hold buffers (area record, Release 1.2):
+fewer cells of more delay on the hop inputs switch less capacitance, and
+the 540 spare cells add 0.001 mW of leakage and nothing else, since their
+inputs are tied.
+
+.. code-block:: text
+
+   ================================  ============  ===========  ======  ======  ======
+   Cell class                        Cells before  Cells after  Before   After  Change
+   ================================  ============  ===========  ======  ======  ======
+   flops behind a clock gate                 5966         5966   0.761   0.761  +0.000
+   free-running flops                         700          700   0.981   0.980  -0.001
+   clock tree inverters and buffers            77           77   1.236   1.235  -0.001
+   root delay cells                             0            0   0.000   0.000  +0.000
+   clock gates                                321          321   0.518   0.517  -0.001
+   hold buffers on input paths               2000         1029   0.230   0.090  -0.140
+   other hold buffers                        1504         1619   0.040   0.029  -0.011
+   other repair buffers                      2719         2627   0.347   0.350  +0.003
+   logic rebuilt by repair                    275          249   0.006   0.006  +0.000
+   port buffers                               527          527   0.109   0.112  +0.003
+   logic                                    21725        21758   0.529   0.533  +0.004
+   spare cells                                  0          540   0.000   0.001  +0.001
+   fill, decap and taps                     35584        36107   0.000   0.000  +0.000
+   total                                    71398        71520   4.756   4.613  -0.143
+   ================================  ============  ===========  ======  ======  ======
+
+The "before" column is the release 1.1 table above (run tile_signoff_7),
+and the "after" column comes from ``make power-record`` on run
+tile_signoff_8. The release 1.1 sign-off folder was not at hand to give
+the script as ``POWER_BEFORE``, so the change was taken from the two
+tables. The report's components read 2.497 mW internal, 2.028 mW
+switching and 0.088 mW leakage, and its clock power 1.752 mW. As before,
+the figures are tile 0's alone, without glitches.
+

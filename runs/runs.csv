@@ -58,3 +58,13 @@ ci_trial_11,both,ci,,,,,,,.ci/run on a clean clone of a981957 with an empty HOME
 ci_release_11,both,ci,,,,,,,.ci/run on a clean clone of d187548 with an empty HOME: exit 0 in 10 min 25 s (sharing the machine with the release run)
 make_signoff_release_11,both,signoff,190.2,0,6.1,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of d187548: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 74 min 2 s
 handoff_release_11,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, LEF pins against release 1.0, Liberty and 12 SDC checks pass; exit 0; 2 min 46 s
+tile_final_8,tile,final,32.0,0,7.7,,0,5320,release 1.2 layout: 36 spare groups added after the tree; hold padding may use HB1xp67 to HB4xp67; 53.31% utilization; insertion 161.4 to 185.1 ps at SS (flow extraction); tree as tile_final_7
+tile_spares_gp,tile,final,32.0,0,7.7,,0,5315,spare groups added after global placement instead: the tree builder built another tree (89 cells against 77) and the flops read 165.3 to 190.5 ps at SS (flow extraction) and 163.7 to 191.1 ps on the sign-off extraction; dropped
+tile_skew63,tile,final,32.0,0,7.7,,0,5315,tile_spares_gp with -max_skew 63 as the tree builder's note proposed: the same tree; dropped
+top_final_7,top,final,,,,0,0,867,the top flow on tile_final_8 with 15 spare groups after global placement; top registers +0.7 ps (SS) and -2.1 ps (FF) from the tiles' flops after 3 delay buffers
+tile_signoff_8,tile,signoff,43.9,0,7.6,,0,5288,SIGNOFF PASS (recorded) on tile_final_8; 53.31% utilization; IR 0.30%; 4.613 mW; mutants 30/30 and 18/20; 60 min on 6 threads beside other runs
+eco_trial_1,tile,eco,32.0,0,7.7,,0,5320,make eco-trial on tile_final_8: u_config/events[3] and its NOR2 AO32 and two inverters rebuilt from spare_g03; 31 pins joined 31 left 12 nets touched; no router violation; 35 s
+eco_signoff_1,tile,signoff,43.9,0,7.6,,0,5288,whole sign-off run of eco_trial_1 with the frozen check: 28 passed; record failed for want of a row (first run of the configuration)
+eco_signoff_2,tile,signoff,43.9,0,7.6,,0,5288,the same with --record: SIGNOFF PASS; frozen: 0 added 0 removed 0 resized 2 moved (name swap) 24 nets rerouted; base layers unchanged; spare flop 169.5 ps from the tile pin at SS
+top_signoff_7,top,signoff,169.6,0,8.3,0,0,867,SIGNOFF PASS (recorded) on top_final_7; IR 1.47%; 77.9 mW; mutants 26/30 and 17/20 with wrap_tail; 112 min on 8 threads beside other runs
+own_checks_12,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_8 and top_signoff_7: all pass; models within 3.8 ps of flat timing; 591 spare flops outside the chains

@@ -254,8 +254,10 @@ the leaves (``-apply_ndr full``, the same tree) and a sink slew limit of
 40 ps (205.1 to 224.5 ps at the tree). The builder's result moves by
 several picoseconds with each setting, and only the sign-off extraction
 judges it, so we kept run D, whose settings are those of
-``flow/iso_tile/config.mk``: 220 gate copies, leaf clusters of 32 sinks
-within 50 um.
+``flow/iso_tile/config.mk``, with leaf clusters of 32 sinks within 50 um.
+Its gate split made 220 copies beside the RTL's 101 gates, so the routed
+netlist of run ``tile_final_7`` holds 321 ICGx5 clock gates, the figure
+that the power record gives.
 
 The tile of run ``tile_final_7`` is built with these settings at 8 threads
 and reads as run D. Routed, with the flow's own extraction:

@@ -323,3 +323,43 @@ decision's ``product`` multiplier, rest on 20,000 random cycles rather
 than a proof. The project's ``make equiv-tile``, which every CI run makes,
 proves the placed tile equal to its RTL in full.
 
+Release 1.2 (tile_signoff_8)
+----------------------------
+
+The tile of run tile_final_8 holds the 36 spare groups and the hold padding
+in the library's hold buffers. It went through the whole sign-off run with
+``--record`` on 6 threads, beside the trial ECO's runs and the top's flow:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 456 s
+   PASS  rtl          6 of 6 items passed, 1169 s
+   PASS  drc          3 of 3 items passed, 1372 s
+   PASS  mutants      2 of 2 items passed, 1520 s
+   PASS  gatesim      24 of 24 items passed, 1732 s
+   PASS  ir           2 of 2 items passed, 3550 s
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +43.9 ps (``u_decide`` product) and hold at FF +7.6 ps. The
+cells take 5,288.0 um2 and with the well taps 53.31% of the core, the spare
+cells counted (area record, Release 1.2). The drop is 0.29% on VDD and
+0.30% on VSS, and the power on the workload at TT 4.613 mW (power record,
+Release 1.2). The mutant check caught 30 of 30 and 18 of 20. The clock
+check read a mean insertion of 178.4 ps at SS and a skew of 24.1 ps.
+``make worst-paths`` gives +43.7 ps for the decision.
+
+The rtl check's note names three of its 248 compare points that rest on
+random cycles, all bits of ``u_decide.product``. Its list
+(``rtl/points.txt``) holds 56 such bits of the product and 192 bits of
+the window stages' ``entry_out_sum``, and names 32 more product bits as
+only in the RTL. The release 1.1 record took all 248 for product bits, having read
+the note alone. ``make equiv-tile`` still proves the placed tile equal to
+its RTL in full, and the equivalence check of this run proved all 6,666
+registers against the synthesized netlist.
+
+SLVT rose from 9.1% to 11.6% of the tile's cells (``make vt-mix``): 837
+more SLVT cells, 316 of them AO32x1, which timing repair chose. Setup and
+hold repair now run as two calls, and which of the two swapped them was
+not traced. Leakage rose by 0.005 mW, within the power figure above, and
+the share stays far under the 28% limit.
+

@@ -177,3 +177,32 @@ own run. The run started before the ``wrap_tail`` extra bench was added to
 the configuration, so its mutant check counted the twelve locked cases
 alone: 26 of 30 and 16 of 20.
 
+Release 1.2 (top_signoff_7)
+---------------------------
+
+The top of run top_final_7, with its 15 spare groups and built on the
+views of tile_final_8, went through the whole sign-off run with
+``--record`` on 8 threads in 112 minutes, beside the tile's and the trial
+ECO's runs, which slowed its DRC windows most:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 47 s
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  gatesim      24 of 24 items passed, 474 s
+   PASS  power        3 of 3 items passed, 495 s
+   PASS  ir           2 of 2 items passed, 578 s
+   PASS  mutants      2 of 2 items passed, 759 s
+   PASS  drc          3 of 3 items passed, 6435 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS on the tile models is +169.6 ps (``scan_in[6]`` into tile 0's
+``scan_up_in[6]``) and hold at FF +8.3 ps (a scan hop within the link
+receiver's delay line). The drop from the M9 straps is
+1.47% on VDD and 1.27% on VSS, and the block draws 77.93 mW on the
+workload at TT, each tile counted with the 4.613 mW of its own run. The
+mutant check caught 26 of 30 and, with the ``wrap_tail`` extra bench, 17
+of 20 (16 of 20, 80%, by the design's own bench, which binds at a
+release). Lines and branches are covered 99.6% and 98.6%.
+
