@@ -48,11 +48,14 @@ NOR2, an AO32 and two inverters, are rebuilt from ``spare_g03``. The patch
 - Each spare gate takes the inputs and the output net of the gate that it
   replaces.
 - The replaced cells stay in place, with every input on the group's
-  ``spare_g03_low`` net and their outputs open. Left floating, their inputs
-  failed the sign-off command's structure check (undriven pins).
+  ``spare_g03_low`` net and their outputs open. An earlier trial of the
+  same kind, on a layout with the spares added after global placement
+  (run tile_spares_gp), left their inputs floating and failed the sign-off
+  command's structure check on 13 undriven pins.
 - The spare flop and the replaced register swap names, since the
   equivalence and RTL checks pair registers by name. Without the swap,
-  equivalence failed on a trial of the same kind.
+  that earlier trial failed equivalence: 17 registers' next states and one
+  register's clock differed, and the spare flop had no partner.
 
 The stage joined 31 pins, left 31, renamed 3 cells (the swap goes through a
 third name) and touched 12 nets. The router ended with no violation.
@@ -62,9 +65,11 @@ Sign-off run of the trial
 
 ``make eco-trial-signoff`` ran the whole sign-off run on the trial tile
 (``signoff/iso_tile_eco.toml``), with the frozen check against the routed
-DEF of release 1.2 (run tile_final_8). The first run (eco_signoff_1), on 4 threads beside
-the tile's and the top's sign-off runs, passed every check but record,
-which had no row for the trial's configuration yet:
+DEF of release 1.2. ``ECO_START`` was a copy of the results folder of run
+tile_final_8, the layout that the release builds. The first run
+(eco_signoff_1), on 4 threads beside the tile's and the top's sign-off
+runs, passed every check but record, which had no row for the trial's
+configuration yet:
 
 .. code-block:: text
 

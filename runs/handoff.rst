@@ -1,6 +1,43 @@
 Hand-off views from a clean checkout
 ====================================
 
+Release 1.2 (commit cf94a97)
+----------------------------
+
+``make handoff THREADS=4`` ran in the fresh clone of commit cf94a97 while
+its release run of ``make signoff`` was signing off the levels (run record
+"make signoff from a clean checkout", release 1.2), once that run had
+built both layouts and the tile's views. It took 10 minutes 51 seconds
+beside the release run and CI, and ended with exit 0:
+
+.. code-block:: text
+
+   LEF CHECK PASS iso_tile   (530 LEF pins, 530 DEF pins, 602 shapes, outline 203.04 x 50.76 um)
+   LEF CHECK PASS iso_top    (218 LEF pins, 218 DEF pins, 226 shapes, outline 210.816 x 882.9 um)
+   PIN MATCH PASS
+   LEF PINS PASS: iso_tile, 530 pins as release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+   LIBERTY CHECK PASS
+   SPARE CHECK PASS iso_tile (540 cells in 36 groups; reach 18.47 um; 1.04% of 5,288.0 um2)
+   SPARE CHECK PASS iso_top  (225 cells in 15 groups; reach 18.77 um in the band; 2.80% of 867.0 um2)
+   HAND-OFF CHECK PASS       (12 SDC files, each read with check_setup clean but for the accepted notes)
+
+The views are of the same kinds as in release 1.1, with four lists more:
+each level's spare
+cells by group, instance, cell, place, orientation and status, and each
+spare flop's nearest gated and free-running leaf clock nets. The spare
+checks hold the lists to the routed DEFs, as the specification's Spare
+cells section states. Both LEFs' pins equal release 1.0's.
+
+The first try, at commit ced24b4, failed its constraint checks: the
+router's timer lists the spare flops, whose clock pins are tied low, as
+unclocked registers, which ``tools/timer_lines.txt`` did not accept. That
+file now accepts the note and the spare flops' pins alone, so a register of
+the logic without a clock still fails (seen on a copy of a log), and the
+release run was started again at the new commit. The constraint files
+themselves did not change: each of the twelve read back with 1592 (tile)
+or 656 (top) commands, as at the first try.
+
 Release 1.1 (commit d187548)
 ----------------------------
 
