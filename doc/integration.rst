@@ -460,10 +460,12 @@ or procedure of our set-up. ``make handoff`` checks this on every file and
 reads each in the router's timer on the released netlist with the kit's
 Liberty of its corner (at the top also the tile's LEF and model), where it
 must match every object, give back the 1000 ps (func) or 10000 ps (shift)
-period and leave no endpoint unconstrained. All twelve passed on release
-1.1, with the LEF, Liberty and pin match checks and the comparison of both
-LEFs' pins with those of release 1.0 (run record "Hand-off views from a
-clean checkout", Release 1.1).
+period and leave no endpoint unconstrained. The timer lists the spare
+flops, whose clock pins are tied low, as unclocked registers; that note is
+accepted for their pins alone. All twelve passed on release 1.2, with the
+LEF, Liberty, pin match and spare checks and the comparison of both LEFs'
+pins with those of release 1.0 (run record "Hand-off views from a clean
+checkout", Release 1.2).
 
 Not checked
 -----------
@@ -480,3 +482,5 @@ Not checked
 - Fault coverage of the scan chains. The chains were shifted in simulation,
   without delays.
 - Power with glitches: the activity comes from a run without cell delays.
+- An ECO at the top: the top's spares are listed and checked, but only the
+  tile's ECO stage was tried (run record "Metal-only ECO trial").
