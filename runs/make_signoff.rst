@@ -1,6 +1,78 @@
 make signoff from a clean checkout
 ==================================
 
+Release run of release 1.2 (commit cf94a97)
+-------------------------------------------
+
+``make signoff RELEASE=1 THREADS=14`` ran in a fresh clone of commit
+cf94a97 (release 1.2) in the workspace, with an empty ``build/`` folder
+and an empty ``HOME``. It synthesized both levels, took the tile to GDS
+with its spare groups and its views at 8 layout threads, took the block
+to GDS, ran the sign-off command with its release bars on the tile and
+then on the top, without ``--record``, so that every figure was compared
+with ``runs/signoff.csv``, and then the project's checks. It took
+122 minutes 52 seconds, beside CI and ``make handoff`` in its first
+20 minutes, and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PIN MATCH PASS
+   VT MIX PASS
+   CLOCK REPORT PASS at SS
+   CLOCK REPORT PASS at FF
+   FLAT TIMING PASS at SS in func mode
+   FLAT TIMING PASS at FF in func mode
+   FLAT TIMING PASS at SS in shift mode
+   FLAT TIMING PASS at FF in shift mode
+   SCAN CHAINS PASS: 8 block chains
+   SCAN PASS: 8 chains shifted 13641 cycles
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   WORST PATHS PASS
+   EXIT 0 after 7372 s
+
+The clean build gave the same synthesized netlists and final DEFs as the
+build that runs tile_signoff_8 and top_signoff_7 judged (equal once date
+lines are left out), so the trial ECO, made on that build's tile, applies
+to the release's tile as it stands. Every figure of the README's table
+came out the same:
+
+==============================  ====================  ====================
+Figure                          README                Release run
+==============================  ====================  ====================
+tile setup SS / hold FF         +43.9 / +7.6 ps       +43.9 / +7.6 ps
+top setup SS / hold FF          +169.6 / +8.3 ps      +169.6 / +8.3 ps
+IR drop, tile / top             0.30% / 1.47%         0.30% / 1.47%
+power, tile / block             4.61 / 77.9 mW        4.61 / 77.9 mW
+tile utilization                53.31%                53.31%
+tile pin to flop, SS            157.3 to 183.3 ps     157.3 to 183.3 ps
+block insertion, SS             464.1 to 492.8 ps     464.1 to 492.8 ps
+models against flat timing      3.8 / 2.8 ps          3.8 / 2.8 ps
+mutants, top / tile             86.7%, 80% / 100%,    86.7%, 80% / 100%,
+                                90%                   90%
+==============================  ====================  ====================
+
+With SIGNOFF PASS at both levels under the release bars, every project
+check passing and ``signoff/pending`` empty, release 1.2 is signed off at
+this commit. ``scan-en-rule`` saw both benches stopped by the bad
+``scan_en`` change, ``lockstep`` found no output difference, and
+``lockstep-fault`` saw its broken copy fail. Both reports give
+``"release": true``. ``make handoff`` ran in the same clone (run record "Hand-off
+views from a clean checkout", release 1.2), and CI (``.ci/run``) passed on
+a clean clone of the same commit with an empty ``HOME`` in 18 minutes 24
+seconds, beside the release run.
+
+An earlier start of the release run, at commit ced24b4, was stopped after
+the tile's sign-off run had begun, when the hand-off views of that commit failed
+their constraint checks on the spare flops' tied clock pins. Commit
+cf94a97 mends only the list of accepted timer lines, which ``make
+signoff`` does not read.
+
 Release run of release 1.1 (commit d187548)
 -------------------------------------------
 

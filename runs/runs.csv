@@ -68,3 +68,6 @@ eco_signoff_1,tile,signoff,43.9,0,7.6,,0,5288,whole sign-off run of eco_trial_1 
 eco_signoff_2,tile,signoff,43.9,0,7.6,,0,5288,the same with --record: SIGNOFF PASS; frozen: 0 added 0 removed 0 resized 2 moved (name swap) 24 nets rerouted; base layers unchanged; spare flop 169.5 ps from the tile pin at SS
 top_signoff_7,top,signoff,169.6,0,8.3,0,0,867,SIGNOFF PASS (recorded) on top_final_7; IR 1.47%; 77.9 mW; mutants 26/30 and 17/20 with wrap_tail; 112 min on 8 threads beside other runs
 own_checks_12,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_8 and top_signoff_7: all pass; models within 3.8 ps of flat timing; 591 spare flops outside the chains
+make_signoff_release_12,both,signoff,169.6,0,8.3,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of cf94a97: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 122 min 52 s beside CI and make handoff
+handoff_release_12,both,hand-off,,,,,,,make handoff THREADS=4 in the same clone: every view built; LEF, pin match, LEF pins against release 1.0, Liberty, spare lists and 12 SDC checks pass; exit 0; 10 min 51 s
+ci_release_12,both,ci,,,,,,,.ci/run on a clean clone of cf94a97 with an empty HOME: exit 0 in 18 min 24 s (sharing the machine with the release run)
