@@ -116,8 +116,9 @@ The first three count in the link's ``LINKn_BAD_FRAMES`` register. Every
 cancelled event counts once in ``CANCELLED``, also when both links fail in the
 same cycle. A cancelled event produces no output and counts neither in EVENTS
 nor in TRUNCATED. The objects already sent up the column are discarded, but
-capture drops that have already happened stay counted. Both links are judged
-in every cycle together. From the cycle after a cancel, both links are in the
+capture drops that have already happened stay counted. They set no drop flag,
+neither in the cancelled event nor in the next one. Both links are judged in
+every cycle together. From the cycle after a cancel, both links are in the
 synchronizing state below.
 
 Some further rules settle the edge cases:
@@ -296,6 +297,32 @@ first, link 0 before link 1 in the same slot). A further track counts in
 TRACK_DROPS, a further candidate in CAND_DROPS. Drops count as they happen,
 also in an event that is later cancelled.
 
+Drop flag
+~~~~~~~~~
+
+The counters are cumulative, saturate and are read long after the event, so
+each result word also carries a drop flag (bit 16, ``dropped``). Tile k sets
+it in all four of its result words of an event, slots with and without a
+candidate alike, when its capture took an object of that event by its strip
+bounds and found no free place for it: a 13th track or a 5th candidate,
+including one in the event's last slot. Otherwise the flag is zero.
+
+The flag is defined by the event's capture alone:
+
+- It is set whether or not TRACK_DROPS or CAND_DROPS has saturated.
+- It never carries into another event, at any event spacing down to the
+  150-cycle minimum. An event without drops has the flag clear, also right
+  after an event with drops.
+- A drop in a cancelled event, or in an event cut short by a reset, does
+  nothing to the flag of the next event.
+
+Drops in a neighbour tile are not flagged in this tile's words. Tile k's cone
+sums also miss the tracks that tile k-1 or k+1 dropped, because the track list
+holds only the tracks that each tile kept. A result of tile k can therefore
+be incomplete while its own flag is clear, but only when the flag of tile k-1
+or k+1 is set in the same frame. The flag was added as a metal-only change,
+which could not add the edge pins that a neighbour's flag would need.
+
 Order of objects
 ~~~~~~~~~~~~~~~~
 
@@ -380,12 +407,16 @@ Bits    Field      Description
 50:37   pt         candidate pT
 36:27   eta        candidate eta
 26:17   phi        candidate phi
-16      \-         zero
+16      dropped    the tile's capture dropped an object of this event
 15:0    sum        cone sum
 ======= ========== ===========================================================
 
 A slot without a candidate has present, isolated, truncated, type, pt, eta,
-phi and sum all zero.
+phi and sum all zero, and the same ``dropped`` as the tile's other slots.
+
+The ``dropped`` field is new in release 1.3. The release 1.2 database, which
+make still builds from the sources it was released from, gives bit 16 as zero
+in every result word.
 
 Reply (kind 2):
 
@@ -456,7 +487,7 @@ block is in reset:
 
 After reset both links are in the synchronizing state, so a header sampled at
 edge r + 19 starts a frame, while the rest of a frame that was cut by the reset
-is ignored.
+is ignored. No drop before the reset sets the drop flag of an event after it.
 
 Let e be the edge that first samples ``rst_n`` low. Output words up to edge e
 leave as they would without the reset, and nothing leaves from edge e + 1 on.

@@ -41,6 +41,13 @@ def working_sources():
     return {f"rtl/{path.name}": path.read_text() for path in paths}
 
 
+def folder_sources(folder):
+    paths = sorted(folder.glob("*.sv"))
+    if not paths:
+        sys.exit(f"write_sources.py: no RTL in {folder}")
+    return {f"rtl/{path.name}": path.read_text() for path in paths}
+
+
 def break_enable(sources, fault):
     if fault not in FAULTS:
         sys.exit(f"write_sources.py: unknown fault {fault}, known: {', '.join(FAULTS)}")
@@ -87,12 +94,23 @@ def rename(sources, prefix, label):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path, help="folder for the renamed sources and files.txt")
-    parser.add_argument("--base", required=True, help="commit of release 1.0")
+    parser.add_argument("--base", help="commit of release 1.0")
     parser.add_argument("--fault", help="break one enable of the release 1.1 copy: " + ", ".join(FAULTS))
+    parser.add_argument("--eco", type=Path,
+                        help="RTL folder of the patched copy, compared as release 1.3 with the working tree as 1.2")
     arguments = parser.parse_args()
 
-    releases = [("release10_", "release 1.0", committed_sources(arguments.base)),
-                ("release11_", "release 1.1", working_sources())]
+    # Release 1.3 is the ECO's patched copy, whose faults come as patches on that copy.
+    if arguments.eco:
+        if arguments.base or arguments.fault:
+            parser.error("--eco takes neither --base nor --fault")
+        releases = [("release12_", "release 1.2", working_sources()),
+                    ("release13_", "release 1.3", folder_sources(arguments.eco))]
+    else:
+        if not arguments.base:
+            parser.error("--base is required without --eco")
+        releases = [("release10_", "release 1.0", committed_sources(arguments.base)),
+                    ("release11_", "release 1.1", working_sources())]
     if arguments.fault:
         break_enable(releases[1][2], arguments.fault)
 
