@@ -147,8 +147,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 # The whole sign-off run of the trial, against the release it started from.
 eco-trial-signoff: eco-trial
-	signoff run signoff/iso_tile_eco.toml -D release=$(ECO_START) -D eco=$(ECO_RESULTS) $(SIGNOFF_FLAGS) \
-	  --out $(SIGNOFF_DIR)/iso_tile_eco
+	signoff run signoff/iso_tile_eco_trial.toml -D release=$(ECO_START) -D eco=$(ECO_RESULTS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/iso_tile_eco_trial
 
 # Registers whose input cone the spares of a nearby group can rebuild, on
 # the routed tile at SS and FF. With DRAFT_REGISTER and DRAFT_PATCH in the
@@ -277,6 +277,7 @@ equiv-tile: $(TILE_PLACED)
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 XCHECK_CASE ?= r5_reset_short
 XCHECK_NETLIST ?= $(TOP_NETLIST)
+CHECK_RTL ?= $(TOP_RTL)
 XCHECK_TILE ?= $(TILE_RTL)
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -287,7 +288,7 @@ $(CELL_MODELS): scripts/cell_models.py
 xcheck: xcheck-rtl xcheck-netlist xcheck-routed
 
 xcheck-rtl: $(CELL_MODELS)
-	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(TOP_RTL) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/rtl.log,+case=$(XCHECK_CASE))
+	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(CHECK_RTL) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/rtl.log,+case=$(XCHECK_CASE))
 
 xcheck-netlist: $(CELL_MODELS) $(XCHECK_NETLIST)
 	$(call simulate,iso_xcheck_tb,$(CELL_MODELS) $(XCHECK_NETLIST) $(XCHECK_TILE) tests/iso_xcheck_tb.sv,$(CHECKS_DIR)/xcheck/netlist.log,+case=$(XCHECK_CASE))
@@ -307,10 +308,12 @@ CHECK_TOP_DEF ?= $(TOP_FINAL)
 CHECK_TILE_LEF ?= $(TILE_VIEWS)/iso_tile.lef
 CHECK_TILE_LIB_SS ?= $(TILE_VIEWS)/iso_tile_slow.lib
 CHECK_TILE_LIB_FF ?= $(TILE_VIEWS)/iso_tile_fast.lib
-CHECK_TILE_NETLIST ?= build/signoff/iso_tile/layout/final.v
-CHECK_TOP_NETLIST ?= build/signoff/iso_top/layout/final.v
-CHECK_TILE_SPEF ?= build/signoff/iso_tile/parasitics/$(1).spef
-CHECK_TOP_SPEF ?= build/signoff/iso_top/parasitics/$(1).spef
+CHECK_TILE_RUN ?= build/signoff/iso_tile
+CHECK_TOP_RUN ?= build/signoff/iso_top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_RUN)/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RUN)/layout/final.v
+CHECK_TILE_SPEF ?= $(CHECK_TILE_RUN)/parasitics/$(1).spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RUN)/parasitics/$(1).spef
 TILE_SCAN_RECORD ?= $(TILE_RESULTS)/scan_chains.txt
 
 TIMING_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
@@ -328,10 +331,14 @@ vt-mix:
 	$(PYTHON) scripts/vt_mix.py $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CELL_LEFS) $(CHECK_TILE_LEF)
 
 # Each corner runs in a session of its own, and both run before the verdict.
+REPORT_FLOPS ?=
+
 clock-report:
 	status=0; \
-	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/SS.log,$(call flat_inputs,SS) WORK_DIR=$(CHECKS_DIR)/clock/SS) || status=1; \
-	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF) || status=1; \
+	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/SS.log,$(call flat_inputs,SS) WORK_DIR=$(CHECKS_DIR)/clock/SS \
+	  REPORT_FLOPS="$(REPORT_FLOPS)") || status=1; \
+	$(call timer,scripts/clock_report.tcl,$(CHECKS_DIR)/clock/FF.log,$(call flat_inputs,FF) WORK_DIR=$(CHECKS_DIR)/clock/FF \
+	  REPORT_FLOPS="$(REPORT_FLOPS)") || status=1; \
 	exit $$status
 
 # The tile's worst register-to-register setup paths by unit, at SS in the
@@ -401,9 +408,10 @@ area-record:
 SCAN_EN_DIR := $(CHECKS_DIR)/scan_en
 BENCH_ARGS ?= +test=workload
 BENCH_LOG ?= $(CHECKS_DIR)/bench/run.log
+CHECK_BENCH ?= tb/iso_tb.sv
 
 bench-run: $(CELL_MODELS)
-	$(call simulate,iso_tb,$(CELL_MODELS) $(TOP_RTL) tb/iso_tb.sv,$(BENCH_LOG),$(BENCH_ARGS) +period_ns=1)
+	$(call simulate,iso_tb,$(CELL_MODELS) $(CHECK_RTL) $(CHECK_BENCH),$(BENCH_LOG),$(BENCH_ARGS) +period_ns=1)
 
 scan-en-rule:
 	! $(MAKE) --no-print-directory bench-run BENCH_ARGS="+test=workload +scan_en_change=300" BENCH_LOG=$(SCAN_EN_DIR)/top.log
@@ -502,29 +510,68 @@ cases-check:
 	$(PYTHON) tests/gen_cases.py --cases build/cases > build/cases.log
 	diff -r -x '*.log' tests/cases build/cases
 
-test: cases-check
+test: cases-check eco-cases-check
 	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q $(ECO_SRC)/tests/test_model.py
 	signoff run signoff/iso_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/iso_top.ci -j $(THREADS)
+	signoff run signoff/iso_top_eco.toml --only design,bench --out $(SIGNOFF_CI)/iso_top_eco.ci -j $(THREADS)
 	signoff run signoff/iso_tile.toml --only lock,design --out $(SIGNOFF_CI)/iso_tile.ci -j $(THREADS)
 	$(MAKE) --no-print-directory tile-place top-place
 	$(MAKE) --no-print-directory early check-floorplan equiv-tile
 	$(MAKE) --no-print-directory lockstep lockstep-fault
 
 # SIGN-OFF
-# Every level rebuilt to GDS and its views, the sign-off command on the tile
-# and then on the top, and the project's own checks. Each step runs even when
-# one before it failed, and the target fails if any did. RELEASE=1 runs the
-# sign-off command with its release bars, under which nothing may be open.
-.PHONY: signoff handoff handoff-sdc handoff-check lef-pins top-abstract
+# Release 1.3: release 1.2's levels rebuilt to GDS and checked against their
+# fingerprint, the ECO applied to the tile and the top's GDS merged again,
+# the sign-off command on the ECO'd tile and then on the top, and the
+# project's own checks on the ECO'd layouts and the patched copy. Each step
+# runs even when one before it failed, and the target fails if any did.
+# RELEASE=1 runs the sign-off command with its release bars, under which
+# nothing may be open. signoff-1.2 signs off release 1.2 itself.
+.PHONY: signoff signoff-1.2 checks checks-eco handoff handoff-sdc handoff-check lef-pins top-abstract
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS = -j $(THREADS)$(if $(RELEASE), --release)
+CHECKS := pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule \
+  lockstep lockstep-fault power-record
 
-signoff: tile-final tile-views top-final
+signoff: tile-final tile-views top-final eco-fingerprint top-eco eco-synth
+	status=0; \
+	signoff run signoff/iso_tile_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile_eco || status=1; \
+	signoff run signoff/iso_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top_eco || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+signoff-1.2: tile-final tile-views top-final
 	status=0; \
 	signoff run signoff/iso_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
 	signoff run signoff/iso_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
-	for check in pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule \
-	  lockstep lockstep-fault power-record; do \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+checks:
+	status=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The same checks on release 1.3, from the ECO sign-off runs, and those of
+# the ECO itself.
+ECO_TOP_RTL = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_CHECK_VARS = CHECK_TILE_DEF=$(TILE_ECO_FINAL) CHECK_TOP_DEF=$(TOP_ECO_FINAL) \
+  CHECK_TILE_LEF=$(TILE_ECO_VIEWS)/iso_tile.lef CHECK_TILE_LIB_SS=$(TILE_ECO_VIEWS)/iso_tile_slow.lib \
+  CHECK_TILE_LIB_FF=$(TILE_ECO_VIEWS)/iso_tile_fast.lib CHECK_TILE_RUN=$(SIGNOFF_DIR)/iso_tile_eco \
+  CHECK_TOP_RUN=$(SIGNOFF_DIR)/iso_top_eco TILE_SCAN_RECORD=$(TILE_ECO_RESULTS)/scan_chains.txt \
+  CHECK_RTL="$(ECO_TOP_RTL)" XCHECK_TILE="$(ECO_TILE_RTL)" CHECK_BENCH=$(ECO_SRC)/tb/iso_tb.sv \
+  POWER_RUN=$(SIGNOFF_DIR)/iso_tile_eco REPORT_FLOPS="u_capture/drop_seen* u_capture/dropped*"
+ECO_CHECKS := eco-fingerprint-top lockstep-eco lockstep-eco-fault mask-changes
+
+checks-eco: eco-copy
+	status=0; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
+	done; \
+	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -552,27 +599,30 @@ top-abstract: $(TOP_LEF)
 $(TOP_LEF): $(TOP_GDS)
 	$(call top_stage,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
 
-handoff: tile-views top-abstract
-	signoff run signoff/iso_tile.toml --only parasitics,slack --out $(call handoff_run,iso_tile) -j $(THREADS)
-	signoff run signoff/iso_top.toml --only parasitics,slack --out $(call handoff_run,iso_top) -j $(THREADS)
+handoff: tile-eco-views top-eco top-abstract eco-copy
+	signoff run signoff/iso_tile_eco.toml --only parasitics,slack --out $(call handoff_run,iso_tile) -j $(THREADS)
+	signoff run signoff/iso_top_eco.toml --only parasitics,slack --out $(call handoff_run,iso_top) -j $(THREADS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/iso_tile $(HANDOFF_DIR)/iso_top
-	cp $(TILE_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
-	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_slow.lib $(TILE_VIEWS)/iso_tile_typical.lib \
-	  $(TILE_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
+	cp $(TILE_ECO_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
+	cp $(TILE_ECO_VIEWS)/iso_tile.lef $(TILE_ECO_VIEWS)/iso_tile_slow.lib $(TILE_ECO_VIEWS)/iso_tile_typical.lib \
+	  $(TILE_ECO_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
 	cp $(call handoff_run,iso_tile)/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
 	cp $(call handoff_run,iso_tile)/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
-	cp $(TOP_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
+	cp $(TOP_ECO_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
 	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
 	cp $(call handoff_run,iso_top)/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
 	cp $(call handoff_run,iso_top)/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
-	$(PYTHON) scripts/spare_cells.py write iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt
-	$(PYTHON) scripts/spare_cells.py write iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	$(PYTHON) scripts/spare_cells.py write iso_tile $(TILE_ECO_FINAL) $(TIMING_LEFS) $(SPARE_USED) \
+	  -o $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt
+	$(PYTHON) scripts/spare_cells.py write iso_top $(TOP_ECO_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
 	  -o $(HANDOFF_DIR)/iso_top/iso_top_spares.txt
-	$(PYTHON) scripts/spare_cells.py clocks iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spare_clocks.txt
-	$(PYTHON) scripts/spare_cells.py clocks iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	$(PYTHON) scripts/spare_cells.py clocks iso_tile $(TILE_ECO_FINAL) $(TIMING_LEFS) \
+	  -o $(HANDOFF_DIR)/iso_tile/iso_tile_spare_clocks.txt
+	$(PYTHON) scripts/spare_cells.py clocks iso_top $(TOP_ECO_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
 	  -o $(HANDOFF_DIR)/iso_top/iso_top_spare_clocks.txt
-	$(MAKE) --no-print-directory handoff-sdc handoff-check
+	$(MAKE) --no-print-directory mask-changes MASK_CHANGES=$(HANDOFF_DIR)/mask_changes.txt
+	$(MAKE) --no-print-directory handoff-sdc handoff-check CHECK_TILE_DEF=$(TILE_ECO_FINAL) CHECK_TOP_DEF=$(TOP_ECO_FINAL)
 	ls -l $(HANDOFF_DIR)/*
 
 # Design of a level at a corner for the router's timer: the released
@@ -651,3 +701,205 @@ lef-pins:
 	$(PYTHON) scripts/lef_pins.py compare $(CHECK_TILE_LEF) $(TILE_RELEASED_PINS) || status=1; \
 	$(PYTHON) scripts/lef_pins.py compare $(TOP_LEF) $(TOP_RELEASED_PINS) || status=1; \
 	exit $$status
+
+# RELEASE 1.3: DROP FLAG BY A METAL-ONLY ECO
+# The sources above stay at release 1.2 and build its routed tile and top.
+# The change lives in eco/: patches of the RTL, the model, the testbench and
+# the cases, applied to a copy under build/, and the netlist patch that the
+# ECO stage applies to release 1.2's routed tile. The copy's RTL is the
+# reference that the ECO'd tile is proved against.
+.PHONY: eco-copy eco-synth
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_COPIED := rtl model tb tests designs design.json
+ECO_SOURCE_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
+ECO_TILE_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
+ECO_TILE_NETLIST := $(ECO_DIR)/synth/iso_tile/iso_tile.v
+
+eco-copy: $(ECO_SRC)/design.json
+eco-synth: $(ECO_TILE_NETLIST)
+
+$(eval $(call content_stamp,eco_copy,$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_SOURCE_PATCHES)))
+$(ECO_SRC)/design.json: $(call stamp,eco_copy)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	$(foreach patch,$(ECO_SOURCE_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch)$(newline))
+	touch $@
+
+# The copy's cases against a fresh generation by the copy's model.
+.PHONY: eco-cases-check
+eco-cases-check: eco-copy
+	rm -rf $(ECO_DIR)/cases
+	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --cases $(ECO_DIR)/cases > $(ECO_DIR)/cases.log
+	diff -r -x '*.log' $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
+
+# The patched tile, synthesized as release 1.2's was. The sign-off command's
+# equivalence check compares the ECO'd tile with this netlist.
+$(ECO_TILE_NETLIST): $(ECO_SRC)/design.json $(call stamp,tile_synth)
+	$(call synthesize,iso_tile,$(@D),$(ECO_TILE_RTL),constraints/iso_tile.sdc,,)
+
+# RELEASE 1.2 FINGERPRINT
+# The rebuilt layouts of release 1.2 against the fingerprint of the
+# released ones, before every build of the ECO.
+.PHONY: eco-fingerprint
+RELEASE_FINGERPRINT := eco/release_1.2.fingerprint
+
+# The top of release 1.2 was placed on the routed tile's timing views, which
+# tile-views writes into the tile's results folder, so they are made first.
+eco-fingerprint: $(TILE_FINAL) $(TILE_VIEWS)/iso_tile.lef $(TOP_FINAL)
+	$(PYTHON) scripts/layout_fingerprint.py check $(RELEASE_FINGERPRINT) $(TILE_FINAL) $(TOP_FINAL)
+
+# ECO OF THE TILE
+# The netlist patch on release 1.2's routed tile, in the flow variant eco:
+# the edits and the touched nets routed again (flow/eco.tcl), then the
+# flow's own final report and GDS.
+.PHONY: tile-eco
+TILE_ECO_VARIANT := eco
+TILE_ECO_RESULTS := $(TILE_FLOW)/results/asap7/iso_tile/$(TILE_ECO_VARIANT)
+TILE_ECO_PATCH := eco/iso_tile_layout.patch
+TILE_ECO_FINAL := $(TILE_ECO_RESULTS)/6_final.def
+TILE_ECO_GDS := $(TILE_ECO_RESULTS)/6_final.gds
+tile_release_eco = $(call eco_layout,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_PATCH),$(TILE_ECO_VARIANT),$(1))
+
+tile-eco: $(TILE_ECO_GDS)
+
+$(eval $(call content_stamp,tile_eco,$(TILE_ECO_PATCH) flow/eco.tcl))
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_FINAL) $(call stamp,tile_eco) | eco-fingerprint
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_FLOW)/logs/asap7/iso_tile/$(TILE_ECO_VARIANT) \
+	  $(TILE_FLOW)/reports/asap7/iso_tile/$(TILE_ECO_VARIANT)
+	$(call tile_release_eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco)
+
+$(TILE_ECO_FINAL): $(TILE_ECO_RESULTS)/5_route.odb $(call stamp,tile_final)
+	$(call tile_release_eco,do-finish)
+
+$(TILE_ECO_GDS): $(TILE_ECO_FINAL)
+	$(call tile_release_eco,do-gds)
+
+# Views of the ECO'd tile, written as tile-views writes release 1.2's: the
+# sign-off command's extraction of the ECO'd tile, and each corner's timing
+# view in a session of its own from constraints without drivers. The LEF
+# must come out as release 1.2's.
+.PHONY: tile-eco-views
+TILE_ECO_VIEWS := $(TILE_FLOW)/views_eco
+TILE_ECO_EXTRACTION = $(SIGNOFF_DIR)/iso_tile_eco.rc
+
+tile-eco-views: $(TILE_ECO_VIEWS)/iso_tile.lef
+
+$(TILE_ECO_VIEWS)/iso_tile.lef: $(TILE_ECO_GDS) $(ECO_SRC)/design.json
+	mkdir -p $(TILE_ECO_VIEWS)
+	signoff run signoff/iso_tile_eco.toml --only parasitics --out $(TILE_ECO_EXTRACTION) -j $(THREADS)
+	cp $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_views.odb
+	grep -v '^set_driving_cell' $(TILE_ECO_RESULTS)/6_final.sdc > $(TILE_ECO_RESULTS)/6_views.sdc
+	$(foreach pair,$(view_corners),\
+	  cp $(TILE_ECO_EXTRACTION)/parasitics/$(lastword $(subst :, ,$(pair))).spef $(TILE_ECO_RESULTS)/6_views.spef$(newline)\
+	  $(call tile_release_eco,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(firstword $(subst :, ,$(pair))))$(newline)\
+	  cp $(TILE_ECO_RESULTS)/iso_tile_$(firstword $(subst :, ,$(pair))).lib $(TILE_ECO_VIEWS)/$(newline))
+	cp $(TILE_ECO_RESULTS)/iso_tile.lef $@
+	$(PYTHON) scripts/lef_pins.py compare $@ $(TILE_RELEASED_PINS)
+
+# ECO OF THE TOP
+# Release 1.2's top layout, copied unchanged into the flow variant eco, and
+# its GDS merged again with the ECO'd tile's.
+.PHONY: top-eco
+TOP_ECO_RESULTS := $(TOP_FLOW)/results/asap7/iso_top/$(TILE_ECO_VARIANT)
+TOP_ECO_FINAL := $(TOP_ECO_RESULTS)/6_final.def
+TOP_ECO_GDS := $(TOP_ECO_RESULTS)/6_final.gds
+top_release_eco = $(call eco_layout,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),,$(TILE_ECO_VARIANT),\
+  TILE_VIEW_DIR=$(abspath $(TILE_ECO_RESULTS)) $(1))
+
+top-eco: $(TOP_ECO_GDS)
+
+$(TOP_ECO_FINAL): $(TOP_FINAL) | eco-fingerprint
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_FLOW)/logs/asap7/iso_top/$(TILE_ECO_VARIANT)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_FLOW)/logs/asap7/iso_top/$(TILE_ECO_VARIANT)
+	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def sdc v spef) $(TOP_ECO_RESULTS)/
+
+$(TOP_ECO_GDS): $(TOP_ECO_FINAL) $(TILE_ECO_GDS) $(TILE_ECO_VIEWS)/iso_tile.lef
+	$(call top_release_eco,do-gds)
+
+# The top's DEF of release 1.3 against release 1.2's fingerprint, since the
+# top's layout must not change at all.
+.PHONY: eco-fingerprint-top
+
+eco-fingerprint-top: $(TOP_ECO_FINAL)
+	$(PYTHON) scripts/layout_fingerprint.py check $(RELEASE_FINGERPRINT) $(TOP_ECO_FINAL)
+
+# MASK CHANGES
+# Release 1.2's GDS against release 1.3's, tile and block, by an XOR of
+# merged shapes on every layer. Nothing below M1 may change, and an M1
+# change must be a via landing at a pin that the patch joined or left.
+.PHONY: mask-changes
+PYTHON_EXE ?= python3
+MASK_CHANGES ?= $(CHECKS_DIR)/eco/mask_changes.txt
+SPARE_USED := --patch $(TILE_ECO_PATCH)
+
+mask-changes: $(TILE_ECO_GDS) $(TOP_ECO_GDS)
+	$(PYTHON_EXE) scripts/mask_changes.py --tile $(TILE_GDS) $(TILE_ECO_GDS) --tile-def $(TILE_FINAL) \
+	  --block $(TOP_GDS) $(TOP_ECO_GDS) --block-def $(TOP_FINAL) --patch $(TILE_ECO_PATCH) --lef $(CELL_LEFS) \
+	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --threads $(CHECK_THREADS) -o $(MASK_CHANGES)
+
+# RELEASE 1.3 LOCK-STEP
+# The patched copy's RTL (release 1.3) and the working tree's (release 1.2)
+# run side by side under the copy's testbench, which drives both through a
+# stand-in iso_top and judges release 1.3. The copy's model predicts every
+# result word that carries the drop flag. In those cycles the two may differ
+# in bit 16 alone, and must, and in every other cycle they must agree. Each
+# case of the copy runs once from X, and the cases with resets in mid-event,
+# the back-to-back workload and the drop cases also run from random start
+# states. Every run is made even when one before it failed, and a run passes
+# only when it printed a nonzero count of compared cycles and no difference.
+.PHONY: lockstep-eco lockstep-eco-sources lockstep-eco-run lockstep-eco-fault
+LOCKSTEP_ECO_DIR ?= build/lockstep_eco
+LOCKSTEP_ECO_RTL ?= $(ECO_SRC)/rtl
+LOCKSTEP_ECO_CASES ?=
+LOCKSTEP_ECO_RANDOM_CASES ?= workload r5_reset_short r5_reset_long drops
+LOCKSTEP_ECO_LOG ?= $(LOCKSTEP_ECO_DIR)/run.log
+LOCKSTEP_ECO_ARGS ?= +test=workload
+
+# The case list is read from the copy when the target runs, so that a copy
+# made by this run is the one checked. An empty list fails.
+lockstep-eco: lockstep-eco-sources $(LOCKSTEP_CELLS)
+	@cases="$(LOCKSTEP_ECO_CASES)"; \
+	if [ -z "$$cases" ]; then cases=$$(ls $(ECO_SRC)/tests/cases | sed -n 's/\.stim$$//p'); fi; \
+	if [ -z "$$cases" ]; then echo "no cases in $(ECO_SRC)/tests/cases"; exit 1; fi; \
+	rm -rf $(LOCKSTEP_ECO_DIR)/flags $(LOCKSTEP_ECO_DIR)/*.log $(LOCKSTEP_ECO_DIR)/random; \
+	$(PYTHON) tests/lockstep/eco_flags.py --root $(ECO_SRC) --out $(LOCKSTEP_ECO_DIR)/flags $$cases || exit 1; \
+	status=0; \
+	for case in $$cases; do \
+	  $(MAKE) --no-print-directory lockstep-eco-run LOCKSTEP_ECO_LOG=$(LOCKSTEP_ECO_DIR)/$$case.log \
+	    LOCKSTEP_ECO_ARGS="+test=$$case +flags=$(LOCKSTEP_ECO_DIR)/flags/$$case.flags" || status=1; \
+	done; \
+	for case in $(LOCKSTEP_ECO_RANDOM_CASES); do \
+	  for seed in $(LOCKSTEP_SEEDS); do \
+	    $(MAKE) --no-print-directory lockstep-eco-run LOCKSTEP_ECO_LOG=$(LOCKSTEP_ECO_DIR)/random/$$case.$$seed.log \
+	      LOCKSTEP_ECO_ARGS="+test=$$case +flags=$(LOCKSTEP_ECO_DIR)/flags/$$case.flags $(call random_start,$$seed,iso_top)" \
+	      || status=1; \
+	  done; \
+	done; \
+	grep -H '^LOCKSTEP ' $(LOCKSTEP_ECO_DIR)/*.log $(LOCKSTEP_ECO_DIR)/random/*.log 2>/dev/null; \
+	exit $$status
+
+lockstep-eco-sources: eco-copy
+	$(PYTHON) tests/lockstep/write_sources.py $(LOCKSTEP_ECO_DIR)/sources --eco $(LOCKSTEP_ECO_RTL)
+
+lockstep-eco-run: $(LOCKSTEP_CELLS)
+	rm -f $(LOCKSTEP_ECO_LOG)
+	$(call simulate,iso_tb,$(LOCKSTEP_CELLS) $$(cat $(LOCKSTEP_ECO_DIR)/sources/files.txt) tests/lockstep/eco_lockstep.sv \
+	  $(ECO_SRC)/tb/iso_tb.sv,$(LOCKSTEP_ECO_LOG),$(LOCKSTEP_ECO_ARGS) +period_ns=1)
+	grep -E '^LOCKSTEP [1-9][0-9]* cycles compared, 0 differences' $(LOCKSTEP_ECO_LOG)
+
+# The copy with the drop flag one event late (the fault patch of that name
+# on a copy of its RTL), on the drop cases alone. The target passes only
+# when the comparison failed the run.
+LOCKSTEP_ECO_FAULT := $(LOCKSTEP_ECO_DIR)/fault
+
+lockstep-eco-fault: eco-copy
+	rm -rf $(LOCKSTEP_ECO_FAULT)
+	mkdir -p $(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)
+	cp -r $(ECO_SRC)/rtl $(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)/
+	patch -p1 -s -d $(LOCKSTEP_ECO_FAULT) < eco/faults/drop_flag_event_late.patch
+	! $(MAKE) --no-print-directory lockstep-eco LOCKSTEP_ECO_DIR=$(LOCKSTEP_ECO_FAULT) \
+	  LOCKSTEP_ECO_RTL=$(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)/rtl LOCKSTEP_ECO_CASES=drops LOCKSTEP_ECO_RANDOM_CASES=
+	grep -E 'LOCKSTEP DIFFERENCE cycle [0-9]+: out_data' $(LOCKSTEP_ECO_FAULT)/drops.log

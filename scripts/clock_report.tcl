@@ -34,14 +34,31 @@ foreach tile $tiles {
     dict set flops $tile {}
 }
 dict set flops top {}
-# Spare flops have their clock pins tied low until an ECO joins one.
+# Spare flops have their clock pins tied low until an ECO joins one. Flops
+# that match a pattern of REPORT_FLOPS, such as those of an ECO, are also
+# listed by name.
+set named {}
+set patterns [expr {[info exists ::env(REPORT_FLOPS)] ? $::env(REPORT_FLOPS) : {}}]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match spare_g* [lindex [split [get_full_name $pin] /] end-1]]} continue
-    set owner [lindex [split [get_full_name $pin] /] 0]
+    set path [split [get_full_name $pin] /]
+    if {[string match spare_g* [lindex $path end-1]]} continue
+    set owner [lindex $path 0]
     if {![dict exists $tile_names $owner]} {
         set owner top
     }
-    dict lappend flops $owner [expr {[get_property $pin arrival_max_rise] - $root}]
+    set arrival [expr {[get_property $pin arrival_max_rise] - $root}]
+    dict lappend flops $owner $arrival
+    set flop [join [lrange $path [expr {$owner eq "top" ? 0 : 1}] end-1] /]
+    foreach pattern $patterns {
+        if {[string match $pattern $flop]} {
+            dict lappend named $flop [list $owner $arrival]
+        }
+    }
+}
+foreach pattern $patterns {
+    if {![llength [lsearch -all -inline -glob [dict keys $named] $pattern]]} {
+        verdict 0 "no flop matches $pattern"
+    }
 }
 
 # TILES
@@ -63,6 +80,19 @@ foreach tile $tiles {
         [dict get $tile_names $tile] [llength $arrivals] $pin $low $high \
         [expr {$judged ? "within [join $window { to }]" : "SS window not judged"}] $mean $skew $tile_skew_max]
     verdict [expr {$skew <= $tile_skew_max && (!$judged || ($low >= [lindex $window 0] && $high <= [lindex $window 1]))}] $text
+}
+
+# NAMED FLOPS
+foreach flop [lsort [dict keys $named]] {
+    set offsets {}
+    foreach entry [dict get $named $flop] {
+        lassign $entry owner arrival
+        set pin [expr {$owner eq "top" ? 0.0 : [dict get $pin_arrival $owner] - $root}]
+        lappend offsets [expr {$arrival - $pin}]
+    }
+    set offsets [lsort -real $offsets]
+    puts [format "info %s in %d tiles: %.1f to %.1f from the tile pin" $flop [llength $offsets] \
+        [lindex $offsets 0] [lindex $offsets end]]
 }
 
 # BLOCK

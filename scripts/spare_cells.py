@@ -14,7 +14,11 @@ TIE_KINDS = ("tielo", "tiehi")
 STRIP_KINDS = {"BUF": "buffers", "CKBUF": "buffers", "INV": "inverters", "CKINV": "inverters",
                "TIEHI": "tie cells", "TIELO": "tie cells"}
 SPARE_NAME = re.compile(r"spare_g(\d{2})_([a-z][a-z0-9]*)$")
-HEADER = ["group", "instance", "cell", "x", "y", "orientation", "status"]
+HEADER = ["group", "spare", "instance", "cell", "x", "y", "orientation", "status", "use"]
+USES = ("spare", "used", "freed")
+TIE_NET = re.compile(r"spare_g(\d{2})_low$")
+FAMILY_SUFFIX = re.compile(r"x[0-9p]+[a-z0-9]*_ASAP7_75t_[A-Z]+$")
+PATCH_SIZES = {"net": 2, "disconnect": 3, "connect": 3, "rename": 3}
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 PLACEMENTS = ("PLACED", "FIXED", "COVER", "FIRM")
 MAX_LINES = 12
@@ -231,36 +235,134 @@ def micrometres(value, units):
     return f"{value / units:.{len(str(units))}f}".rstrip("0").rstrip(".")
 
 
-def write(level, def_path, lef_paths, list_path):
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def family(master):
+    return FAMILY_SUFFIX.sub("", master).lower()
+
+
+# ECO PATCH
+# A spare cell is used when the patch joins one of its pins to a net other
+# than a group's tie net. A cell of the logic is freed when the patch ties
+# one of its pins to a group's tie net. Renames are followed, since a patch
+# may give a used spare the name of the register it replaces and the freed
+# register the spare's name.
+def read_patch(path):
+    start_of = {}
+    used = set()
+    freed = {}
+    with open(path) as patch:
+        for number, line in enumerate(patch, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] not in PATCH_SIZES or len(words) != PATCH_SIZES[words[0]]:
+                raise ValueError(f"{path}:{number}: patch line cannot be read: {line.strip()}")
+            if words[0] == "rename":
+                old, new = (unescape(word) for word in words[1:])
+                start_of[new] = start_of.pop(old, old)
+            elif words[0] == "connect":
+                pin, net = unescape(words[1]), words[2]
+                cut = pin.rfind("/")
+                if cut < 1:
+                    raise ValueError(f"{path}:{number}: {words[1]} is not INSTANCE/PIN")
+                start = start_of.get(pin[:cut], pin[:cut])
+                tie = TIE_NET.match(net)
+                if SPARE_NAME.match(start) and not tie:
+                    used.add(start)
+                elif tie and not SPARE_NAME.match(start):
+                    freed[start] = int(tie.group(1))
+    final_of = {start: current for current, start in start_of.items()}
+    return {"used": used, "freed": freed, "final_of": final_of}
+
+
+def list_rows(layout, macros, patch):
+    """Spare cells of the groups, used or not, and cells that the patch freed."""
+    by_name = {unescape(name): name for name in layout["components"]}
+    start_of = {final: start for start, final in patch["final_of"].items()} if patch else {}
+    for start in sorted((patch["used"] | set(patch["freed"])) if patch else ()):
+        if unescape(patch["final_of"].get(start, start)) not in by_name:
+            raise ValueError(f"the patch names {start}, which is not in the DEF under its final name")
+
+    rows = []
+    for plain, name in by_name.items():
+        start = start_of.get(plain, plain)
+        component = layout["components"][name]
+        match = SPARE_NAME.match(start)
+        if match:
+            use = "used" if patch and start in patch["used"] else "spare"
+            rows.append(dict(component, group=int(match.group(1)), spare=start, instance=name, use=use))
+        elif patch and start in patch["freed"]:
+            rows.append(dict(component, group=patch["freed"][start], spare="-", instance=name, use="freed"))
+        elif name.startswith("spare_g"):
+            raise ValueError(f"instance {name} is named as a spare and is neither one of the groups' cells "
+                             "nor freed by the patch")
+        else:
+            continue
+        library_cell(macros, component["master"])
+    if not any(row["use"] != "freed" for row in rows):
+        raise ValueError("no spare_g* instance in the DEF")
+    return sorted(rows, key=lambda row: (row["group"], row["use"] == "freed", row["spare"], row["instance"]))
+
+
+# What is left of each group after the patch, by cell family and without
+# the ties. Freed cells are counted apart, since they lie in the logic and
+# not in the group.
+def summary(rows):
+    families = sorted({family(row["master"]) for row in rows if row["use"] != "freed"} -
+                      {family(row["master"]) for row in rows if row["spare"].endswith(TIE_KINDS)})
+    titles = ["group", "used", "left", *families, "freed"]
+    widths = [len(group_name(0))] + [max(len(title), 4) for title in titles[1:]]
+    lines = ["# Left in each group: unused spare cells by family, without the ties",
+             "# " + " ".join(f"{title:<{width}}" for title, width in zip(titles, widths)).rstrip()]
+    for group in sorted({row["group"] for row in rows}):
+        members = [row for row in rows if row["group"] == group and not row["spare"].endswith(TIE_KINDS)]
+        left = [family(row["master"]) for row in members if row["use"] == "spare"]
+        values = [group_name(group), sum(row["use"] == "used" for row in members), len(left),
+                  *(left.count(name) for name in families), sum(row["use"] == "freed" for row in members)]
+        lines.append("# " + " ".join(f"{value:<{width}}" for value, width in zip(values, widths)).rstrip())
+    return lines
+
+
+def write(level, def_path, lef_paths, list_path, patch_path=None):
     macros = read_lefs(lef_paths)
     layout = read_def(def_path)
     if layout["design"] != level:
         raise ValueError(f"{def_path} holds design {layout['design']}, not {level}")
-    spares = spare_cells(layout, macros)
-    unplaced = sorted(name for name, spare in spares.items() if spare["status"] == "UNPLACED")
+    patch = read_patch(patch_path) if patch_path else None
+    rows = list_rows(layout, macros, patch)
+    unplaced = sorted(row["instance"] for row in rows if row["status"] == "UNPLACED")
     if unplaced:
-        raise ValueError(f"{len(unplaced)} spare cells have no place, such as {unplaced[0]}")
+        raise ValueError(f"{len(unplaced)} listed cells have no place, such as {unplaced[0]}")
 
     units = layout["units"]
-    rows = ["\t".join(HEADER)]
-    for name in sorted(spares, key=lambda name: (spares[name]["group"], name)):
-        spare = spares[name]
-        rows.append("\t".join([group_name(spare["group"]), name, spare["master"], micrometres(spare["x"], units),
-                               micrometres(spare["y"], units), spare["orientation"], spare["status"]]))
+    lines = [f"# Written by scripts/spare_cells.py from {Path(def_path).name} ({level})"
+             f"{f' and the patch {Path(patch_path).name}' if patch_path else ''}, "
+             "x and y of the lower-left corner in um", "\t".join(HEADER)]
+    for row in rows:
+        lines.append("\t".join([group_name(row["group"]), row["spare"], row["instance"], row["master"],
+                                micrometres(row["x"], units), micrometres(row["y"], units), row["orientation"],
+                                row["status"], row["use"]]))
+    lines += summary(rows)
     Path(list_path).parent.mkdir(parents=True, exist_ok=True)
-    Path(list_path).write_text(f"# Written by scripts/spare_cells.py from {Path(def_path).name} ({level}), "
-                               "x and y of the lower-left corner in um\n" + "\n".join(rows) + "\n")
-    groups = len({spare["group"] for spare in spares.values()})
-    print(f"{level}: {len(spares)} spare cells in {groups} groups written to {list_path}")
+    Path(list_path).write_text("\n".join(lines) + "\n")
+    groups = len({row["group"] for row in rows})
+    counts = ", ".join(f"{sum(row['use'] == use for row in rows)} {use}" for use in USES)
+    print(f"{level}: {len(rows)} cells in {groups} groups ({counts}) written to {list_path}")
     return 0
 
 
 def read_list(path):
     rows = {}
+    notes = []
     header = None
     with open(path) as table:
         for number, line in enumerate(table, 1):
             if line.startswith("#") or not line.strip():
+                if header is not None and line.startswith("#"):
+                    notes.append(line.rstrip("\n"))
                 continue
             fields = line.rstrip("\n").split("\t")
             if header is None:
@@ -270,25 +372,32 @@ def read_list(path):
                 continue
             if len(fields) != len(HEADER):
                 raise ValueError(f"{path}:{number}: {len(fields)} fields, not {len(HEADER)}")
-            group, instance, cell, x, y, orientation, status = fields
+            group, spare, instance, cell, x, y, orientation, status, use = fields
             try:
                 x, y = float(x), float(y)
             except ValueError:
                 raise ValueError(f"{path}:{number}: unparsed place {x} {y}") from None
-            match = SPARE_NAME.match(instance)
-            if not match or group != group_name(int(match.group(1))):
-                raise ValueError(f"{path}:{number}: instance {instance} is not a spare of group {group}")
+            if use not in USES:
+                raise ValueError(f"{path}:{number}: use {use} is not one of {' '.join(USES)}")
+            match = SPARE_NAME.match(spare)
+            if use == "freed":
+                if spare != "-" or not re.fullmatch(r"spare_g\d{2}", group):
+                    raise ValueError(f"{path}:{number}: freed cell {instance} must have spare - and a group")
+            elif not match or group != group_name(int(match.group(1))):
+                raise ValueError(f"{path}:{number}: {spare} is not a spare of group {group}")
+            elif use == "spare" and instance != spare:
+                raise ValueError(f"{path}:{number}: unused spare {spare} is listed as {instance}")
             if orientation not in ORIENTATIONS or status not in PLACEMENTS:
                 raise ValueError(f"{path}:{number}: unparsed orientation or status {orientation} {status}")
             if instance in rows:
                 raise ValueError(f"{path}:{number}: {instance} is listed twice")
-            rows[instance] = {"master": cell, "x": x, "y": y, "orientation": orientation,
-                              "status": status}
+            rows[instance] = {"group": int(group[len("spare_g"):]), "spare": spare, "master": cell, "x": x, "y": y,
+                              "orientation": orientation, "status": status, "use": use}
     if header is None:
         raise ValueError(f"{path}: no header line")
-    if not rows:
+    if not any(row["use"] != "freed" for row in rows.values()):
         raise ValueError(f"{path}: no spare cell listed")
-    return rows
+    return rows, notes
 
 
 # SPARE FLOP CLOCKS
@@ -460,29 +569,44 @@ class Report:
             self.misses += 1
 
 
-def check_list(listed, spares, units, report):
+def check_list(listed, layout, report):
+    components, units = layout["components"], layout["units"]
     faults = []
     for name in sorted(listed):
         row = listed[name]
-        spare = spares.get(name)
-        if spare is None:
+        found = components.get(name)
+        if found is None:
             faults.append(f"{name} is listed, not in the DEF")
             continue
         place = (round(row["x"] * units), round(row["y"] * units))
-        if row["master"] != spare["master"]:
-            faults.append(f"{name} is {row['master']} in the list, {spare['master']} in the DEF")
-        if place != (spare["x"], spare["y"]) or row["orientation"] != spare["orientation"]:
+        if row["master"] != found["master"]:
+            faults.append(f"{name} is {row['master']} in the list, {found['master']} in the DEF")
+        if place != (found["x"], found["y"]) or row["orientation"] != found["orientation"]:
             faults.append(f"{name} at ({row['x']:g} {row['y']:g}) {row['orientation']} in the list, "
-                          f"({micrometres(spare['x'] or 0, units)} {micrometres(spare['y'] or 0, units)}) "
-                          f"{spare['orientation']} in the DEF")
-        if row["status"] != spare["status"]:
-            faults.append(f"{name} is {row['status']} in the list, {spare['status']} in the DEF")
-    for name in sorted(set(spares) - set(listed)):
-        faults.append(f"{name} ({spares[name]['master']}) is in the DEF, not listed")
-    report.result(f"list: {len(listed)} rows against {len(spares)} spare cells of the DEF", faults)
+                          f"({micrometres(found['x'] or 0, units)} {micrometres(found['y'] or 0, units)}) "
+                          f"{found['orientation']} in the DEF")
+        if row["status"] != found["status"]:
+            faults.append(f"{name} is {row['status']} in the list, {found['status']} in the DEF")
+    named = sorted(name for name in components if name.startswith("spare_g"))
+    for name in named:
+        if name not in listed:
+            faults.append(f"{name} ({components[name]['master']}) is in the DEF, not listed")
+    report.result(f"list: {len(listed)} rows against {len(named)} spare_g* cells of the DEF", faults)
 
-    loose = sorted(f"{name} is {spare['status']}" for name, spare in spares.items() if spare["status"] != "FIXED")
-    report.result("every spare cell is FIXED", loose)
+    # A freed cell stays where the placer put it.
+    loose = sorted(f"{name} is {row['status']}" for name, row in listed.items()
+                   if row["use"] != "freed" and row["status"] != "FIXED")
+    report.result("every spare cell of the groups is FIXED", loose)
+
+
+def check_summary(listed, notes, report):
+    expected = summary(list(listed.values()))
+    faults = []
+    if notes != expected:
+        faults = [f"the list has {line}" for line in notes if line not in expected][:4]
+        faults += [f"the rows give {line}" for line in expected if line not in notes][:4]
+        faults = faults or ["the summary lines are out of order"]
+    report.result("summary: what is left of each group agrees with the rows", faults)
 
 
 def check_groups(spares, macros, report):
@@ -514,53 +638,65 @@ def check_groups(spares, macros, report):
     report.result(f"groups: {len(groups)}, each of the same {len(kinds)} cells with one tielo", faults)
 
 
-def check_ties(layout, spares, macros, report):
+# An unused spare and a freed cell have every input on their group's tie
+# net and no output in use, but for the tielo, which drives that net. A
+# used spare has at least one input on another net, or for a cell without
+# inputs an output in use. The tie nets reach no other pin.
+def check_ties(layout, listed, macros, report):
     nets, net_of = layout["nets"], layout["net_of"]
-    by_group = defaultdict(list)
-    for name, spare in spares.items():
-        by_group[spare["group"]].append(name)
-
     faults = []
-    inputs = outputs = 0
-    for group in sorted(by_group):
-        low = f"{group_name(group)}_low"
-        tie = f"{group_name(group)}_tielo"
-        expected = set()
-        for name in sorted(by_group[group]):
-            pins = macros[spares[name]["master"]]["pins"]
-            for pin, lef_pin in sorted(pins.items()):
-                if lef_pin["use"] not in ("SIGNAL", "CLOCK"):
-                    continue
-                net = net_of.get((name, pin))
-                if lef_pin["direction"] == "INPUT":
-                    inputs += 1
-                    expected.add((name, pin))
-                    if net is None:
-                        faults.append(f"{name} {pin} is floating")
-                    elif net != low:
-                        faults.append(f"{name} {pin} is on {net}, not {low}")
-                elif lef_pin["direction"] in ("OUTPUT", "INOUT"):
-                    outputs += 1
-                    if name == tie:
-                        expected.add((name, pin))
-                        if net != low:
-                            faults.append(f"{name} {pin} drives {net or 'no net'}, not {low}")
-                    elif net is not None and len(nets[net]) > 1:
-                        others = [f"{inst} {other}" for inst, other in nets[net] if (inst, other) != (name, pin)]
-                        faults.append(f"output {name} {pin} is on {net} with {', '.join(others[:3])}")
-                else:
-                    faults.append(f"{name} {pin} has direction {lef_pin['direction']}")
+    expected = defaultdict(set)
+    counts = defaultdict(int)
+    for name, row in sorted(listed.items()):
+        low = f"{group_name(row['group'])}_low"
+        inputs, outputs = [], []
+        for pin, lef_pin in sorted(macros[row["master"]]["pins"].items()):
+            if lef_pin["use"] not in ("SIGNAL", "CLOCK"):
+                continue
+            net = net_of.get((name, pin))
+            if lef_pin["direction"] == "INPUT":
+                inputs.append((pin, net))
+            elif lef_pin["direction"] in ("OUTPUT", "INOUT"):
+                outputs.append((pin, net))
+            else:
+                faults.append(f"{name} {pin} has direction {lef_pin['direction']}")
+        faults += [f"{name} {pin} is floating" for pin, net in inputs if net is None]
+        expected[low] |= {(name, pin) for pin, net in inputs if net == low}
+        counts[row["use"]] += 1
+
+        if row["use"] == "used":
+            functional = [pin for pin, net in inputs if net not in (None, low)]
+            driving = [pin for pin, net in outputs if net is not None and len(nets[net]) > 1]
+            if inputs and not functional:
+                faults.append(f"{name} is listed as used, and every input is still on {low}")
+            elif not inputs and not driving:
+                faults.append(f"{name} is listed as used, and its output is open")
+            continue
+        faults += [f"{name} {pin} is on {net}, not {low}, and the list calls the cell {row['use']}"
+                   for pin, net in inputs if net not in (None, low)]
+        for pin, net in outputs:
+            if row["spare"].endswith("_tielo"):
+                expected[low].add((name, pin))
+                if net != low:
+                    faults.append(f"{name} {pin} drives {net or 'no net'}, not {low}")
+            elif net is not None and len(nets[net]) > 1:
+                others = [f"{inst} {other}" for inst, other in nets[net] if (inst, other) != (name, pin)]
+                faults.append(f"output {name} {pin} is on {net} with {', '.join(others[:3])}, and the list calls "
+                              f"the cell {row['use']}")
+
+    groups = {f"{group_name(row['group'])}_low" for row in listed.values()}
+    for low in sorted(groups):
         if low not in nets:
             faults.append(f"no net {low}")
             continue
-        strays = [f"{inst} {pin}" for inst, pin in nets[low] if (inst, pin) not in expected]
+        strays = [f"{inst} {pin}" for inst, pin in nets[low] if (inst, pin) not in expected[low]]
         if strays:
             faults.append(f"{low} also reaches {', '.join(strays[:4])}{' ...' if len(strays) > 4 else ''}")
-    groups = {f"{group_name(group)}_low" for group in by_group}
     for net in sorted(nets):
-        if re.fullmatch(r"spare_g\d+_low", net) and net not in groups:
+        if TIE_NET.match(net) and net not in groups:
             faults.append(f"net {net} belongs to no group of spare cells")
-    report.result(f"ties: {inputs} inputs on their group's low net, {outputs} outputs open", faults)
+    report.result(f"ties: {counts['spare']} unused spare cells and {counts['freed']} freed cells tied to their "
+                  f"group's low net, {counts['used']} used spare cells on other nets", faults)
 
 
 def unit_of(name, divider):
@@ -579,7 +715,7 @@ def physical_only(master):
     return master.startswith(PHYSICAL_ONLY)
 
 
-def check_spread(level, layout, spares, macros, report):
+def check_spread(level, layout, spares, macros, report, freed=()):
     units = layout["units"]
     components = layout["components"]
     divider = layout["divider"]
@@ -597,7 +733,7 @@ def check_spread(level, layout, spares, macros, report):
 
     logic = []
     for name, component in components.items():
-        if name in spares or physical_only(component["master"]):
+        if name in spares or name in freed or physical_only(component["master"]):
             continue
         cell = library_cell(macros, component["master"])
         if cell["class"].startswith("BLOCK"):
@@ -694,21 +830,29 @@ def check_area(layout, spares, macros, report):
 
 def check(level, list_path, def_path, lef_paths):
     macros = read_lefs(lef_paths)
-    listed = read_list(list_path)
+    listed, notes = read_list(list_path)
     layout = read_def(def_path)
     if layout["design"] != level:
         raise ValueError(f"{def_path} holds design {layout['design']}, not {level}")
     unknown = sorted({c["master"] for c in layout["components"].values()} - set(macros))
     if unknown:
         raise ValueError(f"{len(unknown)} masters of the DEF are in no LEF, such as {unknown[0]}")
-    spares = spare_cells(layout, macros)
+
+    # The groups as the flow laid them down, used or not, under the names
+    # that the cells carry now.
+    spares = {}
+    for name, row in listed.items():
+        if row["use"] != "freed" and name in layout["components"]:
+            kind = SPARE_NAME.match(row["spare"]).group(2)
+            spares[name] = dict(layout["components"][name], group=row["group"], kind=kind)
 
     print(f"{level}: {def_path}, list {list_path}")
     report = Report()
-    check_list(listed, spares, layout["units"], report)
+    check_list(listed, layout, report)
+    check_summary(listed, notes, report)
     check_groups(spares, macros, report)
-    check_ties(layout, spares, macros, report)
-    check_spread(level, layout, spares, macros, report)
+    check_ties(layout, listed, macros, report)
+    check_spread(level, layout, spares, macros, report, {name for name, row in listed.items() if row["use"] == "freed"})
     check_area(layout, spares, macros, report)
     if report.misses:
         print(f"SPARE CHECK FAIL {level}: {report.misses} misses")
@@ -725,6 +869,7 @@ def main():
     writer.add_argument("def_path")
     writer.add_argument("lefs", nargs="+")
     writer.add_argument("-o", dest="list_path", required=True)
+    writer.add_argument("--patch", help="the metal-only ECO patch that the DEF was made with")
     checker = actions.add_parser("check")
     checker.add_argument("level", choices=LEVELS)
     checker.add_argument("list_path")
@@ -739,7 +884,7 @@ def main():
 
     try:
         if arguments.action == "write":
-            return write(arguments.level, arguments.def_path, arguments.lefs, arguments.list_path)
+            return write(arguments.level, arguments.def_path, arguments.lefs, arguments.list_path, arguments.patch)
         if arguments.action == "clocks":
             return clocks(arguments.level, arguments.def_path, arguments.lefs, arguments.list_path)
         return check(arguments.level, arguments.list_path, arguments.def_path, arguments.lefs)
