@@ -15,7 +15,9 @@ design. It worked the enables through an event with no tracks, 36 tracks
 with the full replay, events back to back, a configuration packet and a
 readback between events, reset in mid-event, and a scan shift with the
 return to functional mode, and found no case in which an enable drops a
-load that the function needs. ``make lockstep`` runs release 1.0 and
+load that the function needs. Cases E1 to E5 come from a reading of the
+release 1.3 plan, the drop flag as a metal-only ECO (specification, RTL
+freeze), and the plan was corrected for each before the work. ``make lockstep`` runs release 1.0 and
 release 1.1 side by side on every case of the testbench and compares every
 output of the block in every cycle after reset.
 
@@ -284,3 +286,58 @@ levels and by the project's clock report, whose results the run records give.
      - sign-off slack check of the tile (setup at SS), ``make worst-paths``
        (group ``gate_enable``: +158.5 ps at SS to the merge's step gates,
        run record "The project's own checks", release 1.1)
+   * - E1
+     - A flag defined by the drop counters stops at their saturation
+       (65,535 drops, about a second at 1% of events), so a tile that has
+       dropped that often would never flag again.
+     - medium
+     - The flag is defined by capture alone (``drop_seen`` is set by the
+       capture's own drop signals). The counters are not read.
+     - model test ``test_flag_after_track_drops_saturate`` and bench case
+       ``drop_saturation`` (tile 7 drops 243 tracks an event, TRACK_DROPS
+       reads 0xFFFF after event 270, and the next event is flagged), in
+       run ``+test=strips,drops,drop_saturation`` of the patched copy:
+       pass (sign-off run tile_eco_signoff_1)
+   * - E2
+     - An XOR of the masks cannot require M1 unchanged, because every pin
+       that the patch joins or leaves gains or loses a via landing on M1.
+     - low
+     - ``make mask-changes`` requires an empty XOR below M1 and allows an
+       M1 difference only where it touches a V1 added or removed on an M1
+       pin that the patch names. Such an M1 change would be listed.
+     - ``make mask-changes`` on release 1.3: no layer below V1 differs,
+       M1 included, since every new V1 lands inside its pin's own M1
+       shape; V1 to M5 are listed. It failed on a tile GDS with one cell
+       moved (22 faults, from the wells to M1).
+   * - E3
+     - Power figures read as baselines let a 2% rise pass, and folded cases
+       could change the workload's activity.
+     - low
+     - The ECO configurations hold ``power_mw`` as goals at release 1.2's
+       figures plus 1% (4.66 mW tile, 78.7 mW block), and the patched
+       bench keeps ``workload.stim`` byte for byte.
+     - goals check of both ECO sign-off runs: 4.619 mW tile (run
+       tile_eco_signoff_1) and 78.03 mW block (run top_eco_signoff_1), pass
+   * - E4
+     - The mutants check draws too few mutants to land in a few new gates,
+       so none of the flag's faults would be tried.
+     - medium
+     - Six faults of the flag are planted as ``[[fault]]`` entries of
+       both ECO configurations: stuck at 0, stuck at 1, no clear at the
+       start, loaded at the start, missing from the slots without a
+       candidate, one event late.
+     - faults check of both ECO sign-off runs (tile_eco_signoff_1,
+       top_eco_signoff_1): 6 of 6 caught in each, every fault by run
+       ``+test=strips,drops,drop_saturation``
+   * - E5
+     - Editing ``rtl/`` and the tests in place would leave no build of the
+       database that the patch names.
+     - high
+     - ``rtl/``, ``model/``, ``tb/``, ``tests/`` and the flow stay at
+       release 1.2. The change is in ``eco/`` as patches that make applies
+       to a copy under ``build/``, and the netlist patch for the routed
+       tile. ``make signoff`` rebuilds release 1.2 and checks it against
+       the committed fingerprint before the ECO.
+     - ``make eco-fingerprint`` passes on the rebuilt layouts and failed
+       on a tile DEF with one cell moved; ``make signoff RELEASE=1`` from a
+       clean clone (run record "make signoff from a clean checkout", release 1.3)

@@ -13,8 +13,65 @@ clocking in *Tocantins-ISO specification*.
 The sizes and delays below are measured on the routed block of release
 1.2, each with the run or check that gave it: the layouts of runs
 tile_final_8 and top_final_7, the sign-off runs tile_signoff_8 and
-top_signoff_7 and the project's checks on them. The run records in the
-repository hold the details.
+top_signoff_7 and the project's checks on them. Release 1.3 changes the
+tile's metal and vias alone, and its own figures are given in Changes in
+release 1.3. The run records in the repository hold the details.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a drop-in for release 1.2, made as a metal-only ECO of its
+routed tile. The outline, the ports and every pin of the block and the
+tile keep the name, layer and place of release 1.0 (``make
+handoff-check``), and every cell, fill included, stays where release 1.2
+placed it. What changed for the chip team:
+
+- Result bit 16. Every result word now carries ``dropped``, set in all
+  four words of tile k when tile k's capture dropped a track or a
+  candidate of that event (interface note, Drop flag). Drops in a
+  neighbour tile are not flagged in this tile's words. All other bits,
+  headers, replies, counters, the latency of 108 cycles and the event
+  interval are those of release 1.2.
+- Masks. The tile's V1, M2, V2, M3, V3, M4, V4 and M5 change, in every
+  tile of the block, and no other layer does. M1 and everything below it
+  are release 1.2's. ``make mask-changes`` compares the GDS of both
+  releases by an XOR of merged shapes on every layer (``mask_changes.txt``
+  in the hand-off):
+
+  ======== ============================= ===============================
+  Layer    Tile, difference polygons     Block, difference polygons
+  ======== ============================= ===============================
+  V1       282                           4,512
+  M2       658                           10,528
+  V2       1,096                         17,536
+  M3       799                           12,784
+  V3       588                           9,408
+  M4       444                           7,104
+  V4       356                           5,696
+  M5       173                           2,768
+  ======== ============================= ===============================
+
+- Views. The tile's GDS, netlist, SPEF and Liberty models are new, and so
+  are the block's GDS, netlist and SPEF, which hold the new tile. Both
+  LEFs, the block's DEF and the block's constraints are those of release
+  1.2.
+- Scan. Chain ``dn4`` of every tile holds two more flops (419), so the
+  block's chain 4 is 32 flops longer. Its inversion is unchanged.
+- Spares. The ECO used 14 spare cells of groups 2, 6, 7 and 11 in every
+  tile. The hand-off's spare list marks them and counts what is left in
+  each group. The top's spares are all unused.
+
+The figures of release 1.3 come from the sign-off runs
+tile_eco_signoff_1 and top_eco_signoff_1 and the project's checks on them
+(run record "Release 1.3: the drop flag by a metal-only ECO"):
+
+- tile setup +43.7 ps at SS and hold +7.6 ps at FF (release 1.2: +43.9 and
+  +7.6), top setup +169.6 ps and hold +8.3 ps
+- tile pin to flop 157.3 to 183.6 ps at SS in every tile, the two new
+  flops at 165.3 to 166.3 ps, block insertion 464.1 to 493.1 ps
+- the tile's models within 3.8 ps of flat timing at SS and FF in both modes
+- 4.62 mW a tile and 78.03 mW the block on the workload at TT
+  (release 1.2: 4.61 and 77.9)
 
 Changes in release 1.2
 ----------------------
@@ -66,15 +123,36 @@ by the flow's ECO stage, as a flow variant of its own:
    applies the patch, routes the touched nets again on M2 to M5 and writes
    the GDS. The cells, fill included, keep their places.
 #. ``make eco-trial-signoff`` runs the sign-off command with
-   ``signoff/iso_tile_eco.toml``, whose frozen check holds the ports, pins,
+   ``signoff/iso_tile_eco_trial.toml``, whose frozen check holds the ports, pins,
    outline and every cell of the release. Only the wiring from the cells'
    pins up to M5 may change.
 
-The trial ECO of this release rebuilt a counter bit of the tile's
+The trial ECO of release 1.2 rebuilt a counter bit of the tile's
 configuration and its logic from four spare gates and a spare flop, and
 passed the whole sign-off run with the frozen check (run record
 "Metal-only ECO trial"). The top's spares are listed and checked in the
 same way, but no top ECO has been tried.
+
+Release 1.3 is made the same way, with its own targets. The sources in
+``rtl/``, ``model/``, ``tb/`` and ``tests/`` and the flow stay at release
+1.2, and the change is in ``eco/``:
+
+- ``rtl.patch``, ``model.patch`` and ``bench.patch`` change a copy of the
+  sources under ``build/eco/src`` (``make eco-copy``). The copy's RTL is
+  what the ECO'd tile is proved against, and its testbench and cases are
+  those of the ECO's sign-off runs.
+- ``iso_tile_layout.patch`` is the netlist patch for release 1.2's routed
+  tile. ``make tile-eco`` applies it in the flow variant ``eco`` once
+  ``make eco-fingerprint`` has matched the rebuilt layouts of release 1.2
+  with ``release_1.2.fingerprint``, and ``make top-eco`` merges the new
+  tile into release 1.2's top layout.
+- ``signoff/iso_tile_eco.toml`` and ``signoff/iso_top_eco.toml`` hold the
+  locked limits, a frozen table against release 1.2, the power goals and
+  the planted faults of the flag.
+
+A register that an ECO adds, rather than rebuilds, is renamed to the
+RTL's name, so the frozen check counts it as one cell removed and one
+added at the same place and of the same kind.
 
 Changes in release 1.1
 ----------------------
@@ -404,7 +482,8 @@ other port 4.0 ns of input and output delay.
 Views
 -----
 
-The views below are handed over. The block has no timing model of its own,
+The views below are handed over, those of release 1.3 since that
+release. The block has no timing model of its own,
 and the tile's Liberty models stand in the block's netlist (see Timing the
 block).
 
@@ -444,6 +523,10 @@ block).
      - ``iso_tile_spares.txt``, ``iso_tile_spare_clocks.txt``
      - ``iso_top_spares.txt``, ``iso_top_spare_clocks.txt``
      - built, checked against the routed DEFs
+   * - mask changes
+     - ``mask_changes.txt``, the changed layers against release 1.2
+     - the same file
+     - built, checked by the XOR rules
 
 ``make handoff`` builds all of them from a clean checkout of the repository
 and the installed tools, in about 9 minutes on 8 threads, or in about 3
@@ -462,10 +545,11 @@ Liberty of its corner (at the top also the tile's LEF and model), where it
 must match every object, give back the 1000 ps (func) or 10000 ps (shift)
 period and leave no endpoint unconstrained. The timer lists the spare
 flops, whose clock pins are tied low, as unclocked registers; that note is
-accepted for their pins alone. All twelve passed on release 1.2, with the
-LEF, Liberty, pin match and spare checks and the comparison of both LEFs'
-pins with those of release 1.0 (run record "Hand-off views from a clean
-checkout", Release 1.2).
+accepted for their pins alone. All twelve passed on release 1.3, with the
+fingerprint of release 1.2, the mask changes, the LEF, Liberty, pin match
+and spare checks and the comparison of both LEFs' pins with those of
+release 1.0 (run record "Hand-off views from a clean checkout", Release
+1.3).
 
 Not checked
 -----------

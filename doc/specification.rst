@@ -467,6 +467,32 @@ of the tile or the block changed, and the locked testbench gives the same
 results bit for bit. The gain of each change is in the power record, section
 Release 1.1.
 
+Release 1.3 adds a drop flag to the result words, as a metal-only ECO of
+release 1.2. A tile keeps the first 12 tracks and the first 4 candidates of
+its strip in an event and counts the rest in ``TRACK_DROPS`` and
+``CAND_DROPS``. These counters are cumulative, saturate and are read long
+after the event, so the correlator could not tell which results came from
+an incomplete strip. Bit 16 of every result word, zero until then and
+already carried by every flop of the result chain and the formatter, now
+says that the tile's own capture dropped an object in that event
+(interface note, Result word). The change is two registers and a few gates
+in the tile, all in the south band where capture and the result chain
+sit, so that spare cells there can build it:
+
+- ``drop_seen`` in ``iso_capture`` is cleared with the staging valid bits
+  (reset, start or cancel) and set by any cycle with a nonzero
+  ``track_dropped`` or ``cand_dropped``. It depends on capture alone, so a
+  saturated counter changes nothing.
+- ``dropped`` takes ``drop_seen`` at the close and holds it while the
+  event's four result words wait for their slots, since the next event's
+  capture may start before they leave. ``iso_decide`` puts it into bit 16
+  of all four words.
+
+The committed RTL in ``rtl/`` stays at release 1.2, so that make rebuilds
+the released database, and its bit 16 is zero. The change is a patch in
+``eco/``, which make applies to a copy of the sources, and the ECO'd tile
+is proved against that copy (integration notes, Metal-only ECOs).
+
 Floorplan
 ---------
 
@@ -997,8 +1023,10 @@ Scan. A spare flop is outside the chains and is listed as unscanned in the
 scan trace. An ECO that rebuilds a register takes over its place in the
 chain: the spare flop's ``SI`` and ``SE`` join the nets of the replaced
 flop's, and its ``QN`` drives the replaced flop's output net, so the chain
-keeps its length and inversion. A register that an ECO adds stays
-unscanned.
+keeps its length and inversion. A register that an ECO adds is spliced
+into a chain between two neighbouring flops, and two such registers in one
+chain keep its inversion. Release 1.3 puts its two flops into chain
+``dn4``, which grows from 417 to 419 flops in every tile.
 
 The ECO itself is a stage of the flow (integration notes, Metal-only
 ECOs).

@@ -10,7 +10,7 @@ database of a flow variant of its own (``eco_trial``), whose final report
 and GDS come from the flow's own final stage. ``make eco-trial`` builds it
 from ``ECO_START`` (the release's results folder) and ``ECO_PATCH``, and
 ``make eco-trial-signoff`` runs the sign-off command on it with
-``signoff/iso_tile_eco.toml``.
+``signoff/iso_tile_eco_trial.toml``.
 
 A patch holds four kinds of edit, one a line: ``net``, ``disconnect
 INST/PIN NET``, ``connect INST/PIN NET`` and ``rename INST NAME``. Each
@@ -64,7 +64,7 @@ Sign-off run of the trial
 -------------------------
 
 ``make eco-trial-signoff`` ran the whole sign-off run on the trial tile
-(``signoff/iso_tile_eco.toml``), with the frozen check against the routed
+(``signoff/iso_tile_eco_trial.toml``), with the frozen check against the routed
 DEF of release 1.2. ``ECO_START`` was a copy of the results folder of run
 tile_final_8, the layout that the release builds. The first run
 (eco_signoff_1), on 4 threads beside the tile's and the top's sign-off

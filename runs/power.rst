@@ -508,3 +508,42 @@ tables. The report's components read 2.497 mW internal, 2.028 mW
 switching and 0.088 mW leakage, and its clock power 1.752 mW. As before,
 the figures are tile 0's alone, without glitches.
 
+Release 1.3
+-----------
+
+Release 1.3 draws 4.619 mW in tile 0 (run tile_eco_signoff_1, SIGNOFF
+PASS), against 4.613 mW in release 1.2, and the block 78.03 mW
+against 77.93 mW (run top_eco_signoff_1). Both lie under the ECO
+configurations' goals, release 1.2's figures plus 1% (4.66 and 78.7 mW).
+The workload's stimulus is that of release 1.2 byte for byte, and its
+expected words differ only in bit 16, which 288 of them carry.
+
+The two flag flops run free, so they move from the spare cells to the
+free-running flops with their clock pins' power. The twelve spare gates
+that the ECO wired stay in the spare cell class, since they keep their
+names.
+
+.. code-block:: text
+
+   ================================  ============  ===========  ======  =====  ======  ==========
+   Cell class                        Cells before  Cells after  Before  After  Change  Change (%)
+   ================================  ============  ===========  ======  =====  ======  ==========
+   flops behind a clock gate                 5966         5966   0.761  0.761  +0.000        +0.0
+   free-running flops                         700          702   0.980  0.982  +0.003        +0.3
+   clock tree inverters and buffers            77           77   1.235  1.236  +0.002        +0.1
+   root delay cells                             0            0   0.000  0.000  +0.000           -
+   clock gates                                321          321   0.517  0.518  +0.000        +0.0
+   hold buffers on input paths               1029         1029   0.090  0.090  +0.000        +0.1
+   other hold buffers                        1619         1619   0.029  0.029  -0.000        -0.1
+   other repair buffers                      2627         2627   0.350  0.351  +0.001        +0.2
+   logic rebuilt by repair                    249          249   0.006  0.006  +0.000        +1.0
+   port buffers                               527          527   0.112  0.112  +0.000        +0.0
+   logic                                    21758        21758   0.533  0.533  +0.000        +0.0
+   spare cells                                540          538   0.001  0.001  +0.000       +32.3
+   fill, decap and taps                     36107        36107   0.000  0.000  +0.000           -
+   total                                    71520        71520   4.613  4.619  +0.006        +0.1
+
+The table comes from ``make power-record POWER_RUN=build/signoff/iso_tile_eco
+POWER_BEFORE=build/signoff/iso_tile``, on runs tile_eco_signoff_1 and
+tile_signoff_8. As before, the figures are tile 0's alone, without
+glitches.

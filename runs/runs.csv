@@ -71,3 +71,13 @@ own_checks_12,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timin
 make_signoff_release_12,both,signoff,169.6,0,8.3,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of cf94a97: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 122 min 52 s beside CI and make handoff
 handoff_release_12,both,hand-off,,,,,,,make handoff THREADS=4 in the same clone: every view built; LEF, pin match, LEF pins against release 1.0, Liberty, spare lists and 12 SDC checks pass; exit 0; 10 min 51 s
 ci_release_12,both,ci,,,,,,,.ci/run on a clean clone of cf94a97 with an empty HOME: exit 0 in 18 min 24 s (sharing the machine with the release run)
+tile_eco_1,tile,eco,,,,0,0,5288,drop flag patch on tile_final_8 (release 1.2): router clean; sign-off electrical failed on 4 pins (slew 0.396 ns at SS on spare_g07_ao21/A1 from a distant INVx1)
+tile_eco_2,tile,eco,,,,0,0,5288,insert_result taken from the output muxes' INVx3; electrical failed on 1 pin (slew 0.328 ns on spare_g06_ao32/A1 from cand_valid[2])
+tile_eco_3,tile,eco,43.7,0,6.7,0,0,5288,buffer of spare_g11 on cand_valid[2]; frozen equiv electrical slack clocks pass; hold 6.7 ps at FF in shift between the two new flops
+tile_eco_4,tile,eco,43.7,0,7.6,0,0,5288,buffer of spare_g07 in the scan shift between the new flops; 14 spare cells used; 54 pins joined and 40 left; release 1.3's tile
+tile_eco_signoff_1,tile,signoff,43.7,0,7.6,0,0,5288,SIGNOFF PASS (recorded) iso_tile-eco on tile_eco_4 with the patched copy; frozen 2 added 2 removed (renames) 0 moved 118 nets rerouted; 4.619 mW; mutants 100% and 90%; faults 6 of 6; 8 threads
+top_eco_signoff_0,top,signoff,,,,,,,iso_top-eco stopped at frozen: frozen.start is the final layout itself (the top's DEF is release 1.2's byte for byte); run stopped by hand
+top_eco_signoff_1,top,signoff,169.6,0,8.3,0,0,867,SIGNOFF PASS (recorded) iso_top-eco with frozen from release 1.2's netlist; 78.03 mW; mutants 26/30 and 17/20 within the twelve runs; faults 6 of 6; 14 threads
+own_checks_13,both,project checks,,,,,,,make checks-eco on tile_eco_signoff_1 and top_eco_signoff_1: all pass after the deferred RTL list fix (xcheck and scan-en-rule first read /rtl); new flops 165.3 to 166.3 ps SS; models within 3.8 ps; chain 4 of the block 13529 flops
+make_signoff_release_13_try1,both,fingerprint,,,,,,,first release start on an earlier state of this change that did not land: release 1.2 top failed its fingerprint (47106 components against 45279) because the top was built before the tile views
+make_signoff_release_13_try2,both,views,,,,,,,second release start on an earlier state of this change that did not land: fingerprint passed; the ECO'd tile's views stopped without the patched copy's design file
