@@ -1,6 +1,41 @@
 Hand-off views from a clean checkout
 ====================================
 
+Release 1.3 (commit e6e1f4f)
+----------------------------
+
+``make handoff THREADS=4`` ran in the fresh clone of commit e6e1f4f while
+its release run of ``make signoff`` was signing off the ECO'd tile (run
+record "make signoff from a clean checkout", release 1.3), once that run
+had rebuilt release 1.2, checked its fingerprint, applied the ECO and built
+the new views. It took 5 minutes 50 seconds beside the release run and
+ended with exit 0:
+
+.. code-block:: text
+
+   FINGERPRINT PASS build/flow_tile/results/asap7/iso_tile/base/6_final.def build/flow_top/results/asap7/iso_top/base/6_final.def
+   MASK CHANGES PASS
+   LEF CHECK PASS iso_tile
+   LEF CHECK PASS iso_top
+   PIN MATCH PASS
+   LEF PINS PASS: iso_tile, 530 pins as release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+   LIBERTY CHECK PASS
+   SPARE CHECK PASS iso_tile
+   SPARE CHECK PASS iso_top
+   HAND-OFF CHECK PASS
+
+The views are those of release 1.3: the ECO'd tile's GDS, netlist, SPEF
+and Liberty models, and the block's GDS, netlist and SPEF with the new
+tile. Both LEFs' pins equal release 1.0's, and the tile's LEF is release
+1.2's byte for byte. Two files are new: ``mask_changes.txt``, the table of
+``make mask-changes`` (V1 to M5 changed in the tile and 16 times as many
+polygons in the block, nothing below V1), and a ``use`` column in
+``iso_tile_spares.txt``, which marks the 14 spare cells that the ECO wired
+and counts what is left in each group (526 spare cells). The twelve
+constraint files read back with 1592 (tile) or 656 (top) commands, as in
+release 1.2.
+
 Release 1.2 (commit cf94a97)
 ----------------------------
 

@@ -1,6 +1,68 @@
 make signoff from a clean checkout
 ==================================
 
+Release run of release 1.3 (commit e6e1f4f)
+-------------------------------------------
+
+``make signoff RELEASE=1 THREADS=14`` ran in a fresh clone of commit
+e6e1f4f (release 1.3) in the workspace, on a newly installed machine, with an empty ``build/`` folder
+and an empty ``HOME``. It synthesized both levels of release 1.2, took the
+tile to GDS with its views and the block to GDS, checked both routed DEFs
+against ``eco/release_1.2.fingerprint`` (every section passed), applied
+the ECO to the tile, wrote the ECO'd tile's views and merged it into the
+top's GDS, synthesized the patched copy, ran the sign-off command with its
+release bars on ``signoff/iso_tile_eco.toml`` and then on
+``signoff/iso_top_eco.toml``, without ``--record``, and then ``make
+checks-eco``. It took 67 minutes 2 seconds, beside CI in its first ten
+minutes and ``make handoff`` while the tile was signed off, and ended
+with exit 0:
+
+.. code-block:: text
+
+   FINGERPRINT PASS build/flow_tile/results/asap7/iso_tile/base/6_final.def build/flow_top/results/asap7/iso_top/base/6_final.def
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_tile-eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_top-eco: 32 passed; not applicable: antenna, rebuilt
+   PIN MATCH PASS
+   VT MIX PASS
+   info u_capture/drop_seen$_DFFE_PP_ in 16 tiles: 165.3 to 166.0 from the tile pin
+   info u_capture/dropped$_DFFE_PP_ in 16 tiles: 165.6 to 166.3 from the tile pin
+   CLOCK REPORT PASS at SS
+   CLOCK REPORT PASS at FF
+   FLAT TIMING PASS at SS in func mode
+   FLAT TIMING PASS at FF in func mode
+   FLAT TIMING PASS at SS in shift mode
+   FLAT TIMING PASS at FF in shift mode
+   SCAN CHAINS PASS: 8 block chains
+   SCAN PASS: 8 chains shifted 13657 cycles
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   WORST PATHS PASS
+   FINGERPRINT PASS build/flow_top/results/asap7/iso_top/eco/6_final.def
+   MASK CHANGES PASS
+   EXIT 0
+
+The scan enable rule, both lock-steps and their fault runs (release 1.2
+against 1.0, and release 1.3 against 1.2 with the predicted flags) and the
+power record passed as well; the ``BENCH FAIL`` lines in the log are those
+of the two lock-step fault runs, which must fail. The tile's and the top's
+figures equal those of runs tile_eco_signoff_1 and top_eco_signoff_1, as
+the record check shows. With SIGNOFF PASS at both levels under the release
+bars, every project check passing and ``signoff/pending`` empty, release
+1.3 is signed off at this commit.
+
+Two earlier starts of this run, on states of this change that did not
+land, stopped. The first failed the fingerprint of release 1.2's top
+(``FAIL iso_top COMPONENTS 47106 items, 45279 recorded``): ``make
+signoff`` had built the top before the tile's routed views, so the top
+was placed on the placed tile's views. The tile matched in every section.
+``make signoff`` now builds ``tile-views`` before the top, as release 1.2
+did. The second stopped at the ECO'd tile's views, whose extraction reads
+the patched copy's design file before anything had made the copy (``there
+is no file build/eco/src/designs/iso_tile.json``). The views now depend on
+the copy. Both show the fingerprint doing its job: a build that is not
+release 1.2 never reaches the ECO.
+
 Release run of release 1.2 (commit cf94a97)
 -------------------------------------------
 

@@ -81,3 +81,6 @@ top_eco_signoff_1,top,signoff,169.6,0,8.3,0,0,867,SIGNOFF PASS (recorded) iso_to
 own_checks_13,both,project checks,,,,,,,make checks-eco on tile_eco_signoff_1 and top_eco_signoff_1: all pass after the deferred RTL list fix (xcheck and scan-en-rule first read /rtl); new flops 165.3 to 166.3 ps SS; models within 3.8 ps; chain 4 of the block 13529 flops
 make_signoff_release_13_try1,both,fingerprint,,,,,,,first release start on an earlier state of this change that did not land: release 1.2 top failed its fingerprint (47106 components against 45279) because the top was built before the tile views
 make_signoff_release_13_try2,both,views,,,,,,,second release start on an earlier state of this change that did not land: fingerprint passed; the ECO'd tile's views stopped without the patched copy's design file
+ci_release_13,both,ci,,,,,,,.ci/run on a clean clone of e6e1f4f with an empty HOME: exit 0 in 9 min 47 s beside the release run
+handoff_release_13,both,hand-off,,,,,,,make handoff THREADS=4 in the release clone of e6e1f4f: every view built; fingerprint; mask changes; LEF; pin match; LEF pins against release 1.0; Liberty; spare lists and 12 SDC checks pass; exit 0; 5 min 50 s
+make_signoff_release_13,both,signoff,169.6,0,8.3,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of e6e1f4f on a newly installed machine: fingerprint of release 1.2 passes; SIGNOFF PASS iso_tile-eco and iso_top-eco with the release bars and record 18 of 18; every project check passes; exit 0; 67 min 2 s beside CI and make handoff
