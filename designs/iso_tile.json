@@ -52,10 +52,10 @@
       "+test=r4_readback",
       "+test=r5_reset_short",
       "+test=r5_reset_long",
-      "+test=strips",
+      "+test=strips,drops,drop_saturation",
       "+test=config",
-      "+test=link_sync",
-      "+test=ties"
+      "+test=link_sync,cancel_packet",
+      "+test=ties,wrap_tail"
     ],
     "data": [
       "tests/cases"

@@ -394,10 +394,11 @@ class IsoModel:
         event.cancel_reason = reason
         event.closed = cycle
         self.count(("top", "CANCELLED"), cycle)
+        # Only a link inside a frame (a header of this cycle included) is cut. A link between frames keeps its state,
+        # so a packet on it goes on.
         for link in self.links:
-            if link.state == PACKET:
-                self.problem(cycle, "cancel drops a packet on link %d" % link.index)
-            link.state = SYNC
+            if link.state == FRAME:
+                link.state = SYNC
         if event.config is not None:
             self.capture(event, cycle)
         self.open = None
@@ -408,6 +409,11 @@ class IsoModel:
         self.capture(event, cycle)
         configs = [dict(c) for c in event.config]
         event.tiles = isolate(event.captured_tracks, event.captured_candidates, configs, self.depth)
+
+        # The drop flag comes from this event's capture alone, so a saturated counter does not hide it.
+        for tile in event.tiles:
+            tile.dropped = event.track_drops[tile.tile] + event.candidate_drops[tile.tile] > 0
+
         self.count(("top", "EVENTS"), event.last_word, cycle)
         for tile in event.tiles:
             self.count(("tile", tile.tile, "EVENTS"), event.last_word, cycle)

@@ -124,8 +124,8 @@ def evaluate_candidate(candidate, slot, track_list, config, depth):
     return result
 
 
-def result_word(tile, slot, result):
-    word = 1 << 62 | tile << 58 | slot << 56
+def result_word(tile, slot, result, dropped=False):
+    word = 1 << 62 | tile << 58 | slot << 56 | int(dropped) << 16
     if result is None:
         return word
     c = result.candidate
@@ -140,6 +140,7 @@ class TileEvent:
     track_list: list
     candidates: list
     results: list
+    dropped: bool = False
 
 
 def isolate(tracks, candidates, configs, depth):
@@ -160,5 +161,6 @@ def frame_results(tiles):
     words = []
     for tile in tiles:
         for slot in range(MAX_CANDIDATES):
-            words.append(result_word(tile.tile, slot, tile.results[slot] if slot < len(tile.results) else None))
+            result = tile.results[slot] if slot < len(tile.results) else None
+            words.append(result_word(tile.tile, slot, result, tile.dropped))
     return words

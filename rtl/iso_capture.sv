@@ -25,7 +25,10 @@ module iso_capture
 
   // DROP COUNTS THIS CYCLE
   output logic [1:0]                                    track_dropped,
-  output logic [1:0]                                    cand_dropped
+  output logic [1:0]                                    cand_dropped,
+
+  // DROP FLAG OF THE LAST CLOSED EVENT
+  output logic                                          dropped
 );
 
   localparam int CAND_BITS = TRACK_BITS + TYPE_BITS;
@@ -201,6 +204,24 @@ module iso_capture
     end else begin
       cand_dropped = {1'b0, cand_last && cand0 && cand1};
     end
+  end
+
+  // DROP FLAG
+  // Any drop between the start and the close sets the flag of the event. It
+  // is held from the close until the decision bank takes it with the rest
+  // of the event's results, since the next event's capture starts earlier.
+  logic drop_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || start || cancel)
+      drop_seen <= 1'b0;
+    else if (track_dropped != 2'd0 || cand_dropped != 2'd0)
+      drop_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (close)
+      dropped <= drop_seen;
   end
 
   // Checks start once the tile has been in reset for 16 cycles in a row, so

@@ -20,6 +20,7 @@ module iso_decide
   input  logic [1:0]                                            exit_slot,
   input  logic [SUM_BITS-1:0]                                   exit_sum,
   input  logic [MAX_CANDIDATES-1:0]                             truncated,
+  input  logic                                                  dropped,
 
   // RESULTS
   output logic [MAX_CANDIDATES-1:0][63:0]                       result_word,
@@ -74,6 +75,7 @@ module iso_decide
   logic [MAX_CANDIDATES-1:0]                    held_truncated;
   logic [MAX_CANDIDATES-1:0][FIELD_BITS-1:0]    held_candidate;
   logic [MAX_CANDIDATES-1:0][SUM_BITS-1:0]      held_sum;
+  logic                                         held_dropped;
 
   iso_clock_gate u_gate (
     .clk       (clk),
@@ -92,13 +94,16 @@ module iso_decide
       held_candidate[c] <= candidate_valid[c] ? candidate[c] : '0;
       held_sum[c] <= sum[c];
     end
+    held_dropped <= dropped;
   end
 
-  // A slot without a candidate gets no entry, so its sum and flag are already zero.
+  // A slot without a candidate gets no entry, so its sum and flag are already zero. The drop flag
+  // stands in every slot. Every field comes from the bank, because at a window depth of 20 the last
+  // words of tiles 13 to 15 leave after the next event's close.
   always_comb begin
     for (int c = 0; c < MAX_CANDIDATES; c++)
       result_word[c] = {WORD_RESULT, tile_id, 2'(c), held_present[c], held_isolated[c], held_truncated[c],
-                        held_candidate[c], 1'b0, held_sum[c]};
+                        held_candidate[c], held_dropped, held_sum[c]};
   end
 
   // TRUNCATION COUNT

@@ -170,7 +170,9 @@ module iso_link_rx
       end
     endcase
 
-    if (cancel)
+    // A cancel cuts the frame that a link is in, so the rest of it is ignored. A link between
+    // frames keeps its state, and a packet on it goes on.
+    if (cancel && (state_next == FRAME || state_next == CHECK))
       state_next = SYNC;
   end
 

@@ -119,6 +119,7 @@ module iso_tile
   logic [MAX_TRACKS-1:0][TRACK_BITS-1:0]    staging_track;
   logic [MAX_CANDIDATES-1:0]                staging_cand_valid;
   logic [MAX_CANDIDATES-1:0][CAND_BITS-1:0] staging_cand;
+  logic                                     dropped;
 
   iso_capture u_capture (
     .clk           (clk),
@@ -136,7 +137,8 @@ module iso_tile
     .cand_valid    (staging_cand_valid),
     .cand          (staging_cand),
     .track_dropped (track_dropped),
-    .cand_dropped  (cand_dropped)
+    .cand_dropped  (cand_dropped),
+    .dropped       (dropped)
   );
 
   // SORTERS
@@ -285,6 +287,7 @@ module iso_tile
     .exit_slot       (exit_slot),
     .exit_sum        (exit_sum),
     .truncated       (truncated),
+    .dropped         (dropped),
     .result_word     (result_word),
     .truncated_count (truncated_count)
   );

@@ -97,6 +97,7 @@ module iso_tb;
   int frames_done;
   int cut_until;
   int shape_position;
+  logic tile_dropped;                            // drop flag of the tile's first word in the frame
 
   // RESULTS
   int error_count;
@@ -156,16 +157,47 @@ module iso_tb;
   endfunction
 
   // CASE LOADING
-  task automatic load_case();
+  // A run names one case or several, separated by commas. They follow one
+  // another in one run, each from its own reset, and each starts once the
+  // one before it has had the drain time after its stimulus and last frame.
+  localparam string CASE_FOLDER = "tests/cases/";
+  localparam logic [135:0] IDLE_LINE = {3'b000, 1'b1, 132'd0};
+
+  logic [135:0] case_stimulus [0:MAX_CYCLES];
+  string case_names [$];
+
+  task automatic split_names();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i == first) begin
+          fail($sformatf("+test=%s names an empty case", test_name));
+          return;
+        end
+        case_names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  // One case placed from cycle base on, with its markers moved by base.
+  task automatic load_case(input string name, input int base, output int next_base);
     string stimulus_path;
     string expected_path;
     int handle;
+    int case_cycles;
+    int case_entries;
+    int case_markers;
     int frame_words;
-    bit low;
-    bit was_low;
 
-    stimulus_path = {"tests/cases/", test_name, ".stim"};
-    expected_path = {"tests/cases/", test_name, ".expect"};
+    next_base = base;
+    if (base >= MAX_CYCLES) begin
+      fail($sformatf("case %s would start at cycle %0d, beyond the %0d cycles of a run", name, base, MAX_CYCLES));
+      return;
+    end
+    stimulus_path = {CASE_FOLDER, name, ".stim"};
+    expected_path = {CASE_FOLDER, name, ".expect"};
 
     handle = $fopen(stimulus_path, "r");
     if (handle == 0) begin
@@ -180,46 +212,39 @@ module iso_tb;
     end
     $fclose(handle);
 
-    stimulus[0] = '0;
+    case_stimulus[0] = '0;
     expected[0] = '0;
-    $readmemh(stimulus_path, stimulus);
+    $readmemh(stimulus_path, case_stimulus);
     $readmemh(expected_path, expected);
-    if (stimulus[0] < 136'd1 || stimulus[0] > 136'(MAX_CYCLES)) begin
-      fail($sformatf("%s gives %0d cycles, outside 1 to %0d", stimulus_path, stimulus[0], MAX_CYCLES));
+    if (case_stimulus[0] < 136'd1 || case_stimulus[0] > 136'(MAX_CYCLES - base)) begin
+      fail($sformatf("%s gives %0d cycles, outside 1 to %0d", stimulus_path, case_stimulus[0], MAX_CYCLES - base));
       return;
     end
-    if (expected[0] > 68'(MAX_ENTRIES)) begin
-      fail($sformatf("%s gives %0d entries, more than %0d", expected_path, expected[0], MAX_ENTRIES));
+    if (expected[0] > 68'(MAX_ENTRIES - entries)) begin
+      fail($sformatf("%s gives %0d entries, more than %0d", expected_path, expected[0], MAX_ENTRIES - entries));
       return;
     end
-    cycles = int'(stimulus[0]);
-    entries = int'(expected[0]);
+    case_cycles = int'(case_stimulus[0]);
+    case_entries = int'(expected[0]);
 
-    // Stimulus and its resets
-    was_low = 1'b0;
-    for (int i = 0; i < cycles; i++) begin
-      if (stimulus[i + 1][135:133] != 3'b000 || $isunknown(stimulus[i + 1])) begin
+    // Stimulus
+    for (int i = 0; i < case_cycles; i++) begin
+      if (case_stimulus[i + 1][135:133] != 3'b000 || $isunknown(case_stimulus[i + 1])) begin
         fail($sformatf("%s line for cycle %0d is malformed", stimulus_path, i));
         return;
       end
-      low = !stimulus[i + 1][132];
-      if (low && !was_low) begin
-        reset_first.push_back(i);
-        reset_last.push_back(i);
-      end else if (low) begin
-        reset_last[reset_last.size() - 1] = i;
-      end
-      was_low = low;
+      stimulus[base + i + 1] = case_stimulus[i + 1];
     end
-    if (reset_first.size() == 0) begin
-      fail($sformatf("%s never asserts rst_n", stimulus_path));
+    if (case_stimulus[1][132]) begin
+      fail($sformatf("%s does not start in reset", stimulus_path));
       return;
     end
-    judge_from = reset_first[0] + 1;
+    cycles = base + case_cycles;
 
     // Expected words
     frame_words = 0;
-    for (int i = 1; i <= entries; i++) begin
+    case_markers = 0;
+    for (int i = 1; i <= case_entries; i++) begin
       logic [3:0] entry_class;
       logic [63:0] word;
       entry_class = expected[i][67:64];
@@ -230,7 +255,7 @@ module iso_tb;
       end
       case (entry_class)
         CLASS_FRAME: begin
-          if (frame_words >= FRAME_WORDS * marker.size()) begin
+          if (frame_words >= FRAME_WORDS * case_markers) begin
             fail($sformatf("%s entry %0d is a frame word without a marker", expected_path, i - 1));
             return;
           end
@@ -242,22 +267,23 @@ module iso_tb;
           reply_seen.push_back(1'b0);
         end
         CLASS_MARKER: begin
-          if (frame_words != FRAME_WORDS * marker.size()) begin
+          if (frame_words != FRAME_WORDS * case_markers) begin
             fail($sformatf("%s entry %0d: marker after a frame of %0d words", expected_path, i - 1,
-                           frame_words - FRAME_WORDS * (marker.size() - 1)));
+                           frame_words - FRAME_WORDS * (case_markers - 1)));
             return;
           end
-          if (word >= 64'(cycles)) begin
+          if (word >= 64'(case_cycles)) begin
             fail($sformatf("%s entry %0d: marker %0d beyond the stimulus", expected_path, i - 1, word));
             return;
           end
-          if (marker.size() > 0 && int'(word) < marker[marker.size() - 1] + FRAME_WORDS) begin
+          if (marker.size() > 0 && base + int'(word) < marker[marker.size() - 1] + FRAME_WORDS) begin
             fail($sformatf("%s entry %0d: marker %0d overlaps the previous frame", expected_path, i - 1, word));
             return;
           end
-          marker.push_back(int'(word));
+          marker.push_back(base + int'(word));
           header_missed.push_back(1'b0);
           header_cycle.push_back(-1);
+          case_markers++;
         end
         default: begin
           fail($sformatf("%s entry %0d has class %0d", expected_path, i - 1, entry_class));
@@ -265,11 +291,48 @@ module iso_tb;
         end
       endcase
     end
-    if (frame_words != FRAME_WORDS * marker.size()) begin
+    if (frame_words != FRAME_WORDS * case_markers) begin
       fail($sformatf("%s ends inside a frame", expected_path));
       return;
     end
+    entries += case_entries;
+    next_base = cycles > last_frame_end() ? cycles : last_frame_end();
+    next_base += DRAIN_CYCLES;
+  endtask
+
+  task automatic load_cases();
+    int base;
+    bit low;
+    bit was_low;
+
+    split_names();
+    base = 0;
+    foreach (case_names[n]) begin
+      int next_base;
+      if (error_count != 0)
+        return;
+      for (int i = cycles; i < base; i++)
+        stimulus[i + 1] = IDLE_LINE;
+      load_case(case_names[n], base, next_base);
+      base = next_base;
+    end
+    if (error_count != 0)
+      return;
     replies_left = reply_word.size();
+
+    // Resets of the whole run
+    was_low = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      low = !stimulus[i + 1][132];
+      if (low && !was_low) begin
+        reset_first.push_back(i);
+        reset_last.push_back(i);
+      end else if (low) begin
+        reset_last[reset_last.size() - 1] = i;
+      end
+      was_low = low;
+    end
+    judge_from = reset_first[0] + 1;
 
     // Whether a frame still leaves whole at a reset is not specified, so one
     // expected there is a fault of the case.
@@ -277,7 +340,7 @@ module iso_tb;
       int cut;
       cut = reset_cutting(header_due(i), header_due(i) + FRAME_WORDS - 1);
       if (cut >= 0) begin
-        fail($sformatf("%s: frame %0d at cycles %0d to %0d overlaps the reset at cycles %0d to %0d", expected_path, i,
+        fail($sformatf("%s: frame %0d at cycles %0d to %0d overlaps the reset at cycles %0d to %0d", test_name, i,
                        header_due(i), header_due(i) + FRAME_WORDS - 1, reset_first[cut], reset_last[cut]));
         return;
       end
@@ -314,6 +377,11 @@ module iso_tb;
       if (valid && word[63:62] == KIND_RESULT) begin
         assert (word[61:58] == 4'((shape_position - 1) / RESULTS_PER_TILE) && word[57:56] == 2'((shape_position - 1) % RESULTS_PER_TILE))
         else fail($sformatf("frame result %0d carries tile %0d slot %0d: %016h", shape_position, word[61:58], word[57:56], word));
+        if ((shape_position - 1) % RESULTS_PER_TILE == 0)
+          tile_dropped = word[16];
+        assert (word[16] == tile_dropped)
+        else fail($sformatf("frame result %0d has drop flag %b, and slot 0 of its tile %b: %016h", shape_position,
+                            word[16], tile_dropped, word));
       end
       shape_position = (shape_position == FRAME_WORDS - 1) ? 0 : shape_position + 1;
     end else if (valid) begin
@@ -333,9 +401,7 @@ module iso_tb;
       else fail($sformatf("header with bits outside its fields: %016h", word));
     end
     if (valid && word[63:62] == KIND_RESULT) begin
-      assert (word[16] == 1'b0)
-      else fail($sformatf("result with bit 16 set: %016h", word));
-      assert (word[55] || word[55:0] == '0)
+      assert (word[55] || {word[55:17], word[15:0]} == '0)
       else fail($sformatf("empty slot with fields set: %016h", word));
       assert (!word[54] || 32'(word[15:0]) * 256 <= 32'(word[50:37]) * 255)
       else fail($sformatf("isolated with a sum that no ratio allows: %016h", word));
@@ -577,6 +643,7 @@ module iso_tb;
     frames_done = 0;
     cut_until = -1;
     shape_position = 0;
+    tile_dropped = 1'b0;
     error_count = 0;
     first_error_cycle = -1;
     first_error = "";
@@ -594,7 +661,7 @@ module iso_tb;
       fail("no +test=NAME given");
       finish_run(1'b0);
     end
-    load_case();
+    load_cases();
     if (error_count != 0)
       finish_run(1'b0);
     $display("%s: %0d cycles, %0d frames, %0d replies, %0d resets, period %0.3f ns", test_name, cycles, marker.size(),

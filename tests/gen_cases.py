@@ -8,7 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.iso_model import (FRAME_WORDS, SLOTS, TILE_ADDRESS, TOP_ADDRESS, IsoModel, default_window_depth)  # noqa: E402
+from model.iso_model import (COUNTER_LIMIT, FRAME_WORDS, SLOTS, TILE_ADDRESS, TOP_ADDRESS, IsoModel,  # noqa: E402
+                             default_window_depth)
 from model.isolation import STRIP_BOUNDS, TILES, SUM_LIMIT  # noqa: E402
 from model.stimulus import (OP_READ, OP_WRITE, TARGET_ALL, TARGET_TILE, TARGET_TOP, Stimulus, candidate, null,  # noqa: E402
                             packet_header, reserved, stimulus_line, track)
@@ -31,7 +32,8 @@ TOP_COUNTER_NAMES = ["LINK0_BAD_FRAMES", "LINK1_BAD_FRAMES", "CANCELLED", "BAD_P
 # the top is not specified, so the runs spread the offset to have a reply waiting as some header leaves.
 HEADER_READ_OFFSET = {"workload": 2, "r1_frame_mix": 3, "r1_bad_frames": 4, "r2_replay": 5, "r3_collisions": 6,
                       "r4_readback": 7, "r5_reset_short": 8, "r5_reset_long": 9, "strips": 4, "config": 5,
-                      "link_sync": 3, "ties": 6, "wrap_tail": 7}
+                      "link_sync": 3, "ties": 6, "wrap_tail": 7, "drops": 5, "drop_saturation": 8,
+                      "cancel_packet": 4, "drop_flag_depth20": 6}
 
 
 def eta_range(k):
@@ -1432,6 +1434,261 @@ def check_wrap_tail(case, outcome, lines):
     lines.append("windows that start in the replay with the last track in the cone: %d" % tail)
 
 
+# DROP FLAG
+
+def strip_objects(case, counts):
+    # counts maps a tile to its numbers of tracks and candidates
+    rng = case.rng
+    objects = []
+    for k, (tracks, candidates) in counts.items():
+        objects += [track(rng.randint(1, 400), case.eta(k), rng.randrange(-512, 512), case.junk())
+                    for _ in range(tracks)]
+        objects += [candidate(rng.randint(100, 4000), case.eta(k), rng.randrange(-512, 512), rng.randrange(4),
+                              case.junk()) for _ in range(candidates)]
+    return objects
+
+
+def drop_event(case, counts, background=True):
+    # The named tiles get the given numbers, and every other tile a few objects that drop nothing.
+    counts = dict(counts)
+    if background:
+        for k in range(TILES):
+            counts.setdefault(k, (case.rng.randint(0, 6), case.rng.randint(0, 3)))
+    objects = strip_objects(case, counts)
+    case.rng.shuffle(objects)
+    return objects
+
+
+def build_drops(case):
+    rng = case.rng
+    flagged = []
+
+    # drops in tile 2, then a second event that drops in tile 2 and is cut by a reset while it arrives, then a
+    # clean event
+    case.event(30, 30, drop_event(case, {2: (13, 2), 13: (3, 5)}))
+    flagged.append([2, 13])
+    aborted = drop_event(case, {2: (20, 4)}, background=False) + drop_event(case, {2: (0, 0)})
+    case.event(240, 240, aborted, lengths=(99, 99))
+    case.stim.reset(340, 2)
+    case.event(370, 370, drop_event(case, {2: (12, 4), 13: (12, 4)}))
+    flagged.append([])
+
+    # a 13th track, with both neighbours full but not over, then a 5th candidate
+    start = 520
+    case.event(start, start, drop_event(case, {6: (13, 1), 5: (12, 4), 7: (12, 4)}))
+    flagged.append([6])
+    case.event(start + 150, start + 150, drop_event(case, {9: (12, 5)}))
+    flagged.append([9])
+
+    # drops in two events in a row, then none, with a longer gap before the next event
+    case.event(start + 300, start + 300, drop_event(case, {11: (13, 3), 2: (4, 5)}))
+    flagged.append([2, 11])
+    case.event(start + 452, start + 450, drop_event(case, {11: (14, 4)}))
+    flagged.append([11])
+    case.event(start + 602, start + 602, drop_event(case, {11: (12, 4), 2: (12, 4)}))
+    flagged.append([])
+
+    # drops early in an event that a short frame on link 1 cancels, then a clean event
+    start += 900
+    early = drop_event(case, {3: (15, 6)}, background=False)
+    case.event(start, start, early + drop_event(case, {3: (0, 0)}), lengths=(SLOTS, 99))
+    case.event(start + 150, start + 150, drop_event(case, {3: (12, 4)}))
+    flagged.append([])
+
+    # both ends of the column, then every tile
+    case.event(start + 300, start + 300, drop_event(case, {0: (14, 1), 15: (2, 5)}))
+    flagged.append([0, 15])
+    every = {k: (13, 2) if k % 2 else (10, 5) for k in range(TILES)}
+    case.event(start + 450, start + 450, drop_event(case, every, background=False))
+    flagged.append(list(range(TILES)))
+
+    # the only drops in the last slot pair, link 1's header later: tile 4's 13th track in link 1's slot 128 and
+    # tile 12's 5th candidate in link 0's
+    start += 600
+    objects = drop_event(case, {4: (12, 2), 12: (3, 4)})
+    objects = (objects + [None] * (2 * SLOTS))[:2 * SLOTS - 2] + strip_objects(case, {12: (0, 1)}) \
+        + strip_objects(case, {4: (1, 0)})
+    case.event(start, start + 8, objects)
+    flagged.append([4, 12])
+
+    # drops up to the last slot of an event that an over-long frame on link 0 cancels, then a clean event
+    spread = drop_event(case, {4: (16, 0), 12: (0, 8)}, background=False)
+    slots = [None] * (2 * SLOTS)
+    for index, word in zip(sorted(rng.sample(range(2 * SLOTS), len(spread))), spread):
+        slots[index] = word
+    slots[2 * SLOTS - 1] = strip_objects(case, {4: (1, 0)})[0]
+    case.event(start + 158, start + 158, slots, lengths=(SLOTS + 1, SLOTS))
+    last = case.event(start + 308, start + 308, drop_event(case, {4: (12, 4), 12: (12, 4)}))
+    flagged.append([])
+
+    final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    reads = [(k, name) for k in (0, 3, 11, 15) for name in ("TRACK_DROPS", "CAND_DROPS")]
+    reads += [("top", "CANCELLED"), ("top", "EVENTS")]
+    case.read_rounds(final, reads)
+    case.expected.update(flagged=flagged, cancelled=2)
+
+
+def frame_flags(frame):
+    return [t.tile for t in frame.event.tiles if t.dropped]
+
+
+def check_drop_words(outcome):
+    # A tile's four words carry its flag, and the flag is set exactly when the tile's capture dropped.
+    for f in outcome.frames:
+        for t in f.event.tiles:
+            words = f.words[1 + 4 * t.tile:5 + 4 * t.tile]
+            assert {(word >> 16) & 1 for word in words} == {int(t.dropped)}
+            assert t.dropped == (f.event.track_drops[t.tile] + f.event.candidate_drops[t.tile] > 0)
+
+
+def check_drops(case, outcome, lines):
+    check_drop_words(outcome)
+    flags = [frame_flags(f) for f in outcome.frames]
+    assert flags == case.expected["flagged"], flags
+    cancelled = [e for e in outcome.events if e.cancelled]
+    assert len(cancelled) == case.expected["cancelled"]
+    assert all(sum(e.track_drops) + sum(e.candidate_drops) > 0 for e in cancelled)
+    aborted = [e for e in outcome.events if e.tiles is None and not e.cancelled]
+    assert len(aborted) == 1 and aborted[0].headers[0][0] == 240
+    assert (cancelled[0].track_drops[3], cancelled[0].candidate_drops[3]) == (3, 2)
+    final = outcome.final_counter
+    after_reset = [e for e in outcome.events if e.epoch == len(outcome.resets) and e.track_drops is not None]
+    for k in (0, 3, 11, 15):
+        assert final(("tile", k, "TRACK_DROPS")) == sum(e.track_drops[k] for e in after_reset)
+        assert final(("tile", k, "CAND_DROPS")) == sum(e.candidate_drops[k] for e in after_reset)
+    last_slot = [f.event for f in outcome.frames if f.event.headers[1][0] - f.event.headers[0][0] == 8]
+    assert len(last_slot) == 1 and last_slot[0].track_drops[4] == 1 and last_slot[0].candidate_drops[12] == 1
+    assert case.stim.words[(1, last_slot[0].last_word)][1] >> 62 == 1
+    lines.append("flagged tiles per frame: %s" % " ".join("-" if not f else ",".join(map(str, f)) for f in flags))
+    lines.append("cancelled events with drops: %d, event cut by the reset: 1" % len(cancelled))
+
+
+def build_drop_saturation(case):
+    # Tile 7 gets 255 tracks and a candidate in every event and drops 243 tracks, so TRACK_DROPS saturates in the
+    # 270th event. A read after it sees 0xFFFF, the next event drops again, and the last one is clean.
+    heavy = 270
+    last = None
+    for n in range(heavy):
+        start = FIRST_HEADER + PERIOD * n
+        last = case.event(start, start, drop_event(case, {7: (255, 1)}, background=False))
+    case.read(0, last + 212, 7, "TRACK_DROPS")
+    start = last + 300
+    case.event(start, start, drop_event(case, {7: (255, 1)}, background=False))
+    last = case.event(start + 150, start + 150, drop_event(case, {7: (12, 1), 8: (5, 2)}))
+    final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    case.read_rounds(final, [(7, "TRACK_DROPS"), (7, "EVENTS")])
+    case.expected.update(heavy=heavy)
+
+
+def check_drop_saturation(case, outcome, lines):
+    check_drop_words(outcome)
+    heavy = case.expected["heavy"]
+    frames = outcome.frames
+    drops = [f.event.track_drops[7] for f in frames]
+    assert len(frames) == heavy + 2 and drops[:heavy + 1] == [243] * (heavy + 1)
+    assert sum(drops[:heavy - 1]) < COUNTER_LIMIT <= sum(drops[:heavy])
+    assert [frame_flags(f) for f in frames] == [[7]] * (heavy + 1) + [[]]
+    middle = [r for r in outcome.replies if r.cycle < frames[heavy].event.headers[0][0]]
+    assert [r.value for r in middle] == [COUNTER_LIMIT]
+    assert outcome.final_counter(("tile", 7, "TRACK_DROPS")) == COUNTER_LIMIT
+    lines.append("tile 7 drops %d tracks an event; TRACK_DROPS reads 0x%04x before event %d, whose flag is set"
+                 % (drops[0], middle[0].value, heavy + 1))
+
+
+# DROP FLAG AT WINDOW DEPTH 20
+
+def build_drop_flag_depth20(case):
+    # At D = 20 tile k's words enter the result chain at tau 136 + k to 139 + k, so those of tiles 13 to 15 from tau
+    # 152 on leave after the next event's close when events are 150 to 152 cycles apart. Events with drops in tiles
+    # 13 to 15 alternate with clean ones at each spacing, so that each flag is followed by a clear one and the
+    # other way round.
+    assert case.depth == 20
+    drops = {13: (13, 1), 14: (13, 2), 15: (5, 5), 12: (3, 4)}
+    clean = {13: (6, 3), 14: (12, 4), 15: (4, 4), 12: (13, 2)}
+    plan = [(0, True), (150, False), (150, True), (150, False), (151, True), (151, False), (151, True),
+            (152, False), (152, True), (152, False), (150, True), (150, True)]
+    start = FIRST_HEADER
+    last = None
+    for gap, dropping in plan:
+        start += gap
+        last = case.event(start, start, drop_event(case, drops if dropping else clean))
+    final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    case.read_rounds(final, [(k, "TRACK_DROPS") for k in (12, 13, 14)] + [(15, "CAND_DROPS"), ("top", "EVENTS")])
+    case.expected.update(flagged=[[13, 14, 15] if dropping else [12] for _, dropping in plan],
+                         gaps=[gap for gap, _ in plan[1:]])
+
+
+def check_drop_flag_depth20(case, outcome, lines):
+    check_drop_words(outcome)
+    frames = outcome.frames
+    assert outcome.depth == 20 and outcome.latency == 140
+    flags = [frame_flags(f) for f in frames]
+    assert flags == case.expected["flagged"], flags
+    gaps = [b.event.start - a.event.start for a, b in zip(frames, frames[1:])]
+    assert gaps == case.expected["gaps"], gaps
+    lines.append("flagged tiles per frame: %s" % " ".join(",".join(map(str, f)) for f in flags))
+    lines.append("event spacing: %s" % " ".join(map(str, gaps)))
+
+
+# PACKETS AROUND A CANCEL
+
+def build_cancel_packet(case):
+    # Each pair of frames is cancelled by one link, an over-long frame or a lone header, while the other link is
+    # between frames and carries a write of SCRATCH around the cancel's cycle c. A read of SCRATCH follows each one.
+    scenarios = [
+        # (link of the failing frame, failure, write's header cycle relative to c)
+        (0, "long", 0), (0, "long", 1), (1, "long", 0), (1, "long", 1),
+        (0, "long", -1), (0, "long", -2), (0, "lone", 0), (0, "lone", 1), (1, "lone", 0),
+    ]
+    reads = []
+    start = FIRST_HEADER
+    for n, (failing, failure, offset) in enumerate(scenarios):
+        other = 1 - failing
+        value = 0x5B00 + n + 1
+        if failure == "long":
+            # the other link's header first and the failing link's 8 cycles later, one slot too many
+            headers = {other: start, failing: start + 8}
+            lengths = [SLOTS, SLOTS]
+            lengths[failing] = SLOTS + 1
+            case.event(headers[0], headers[1], modest_event(case, tiles=range(0, TILES, 3)), lengths=tuple(lengths))
+            cancel = start + 8 + SLOTS + 1
+        else:
+            cycles = [None, None]
+            cycles[failing] = start
+            case.event(cycles[0], cycles[1], modest_event(case, tiles=range(0, TILES, 3)))
+            cancel = start + 9
+        case.write(other, cancel + offset, "top", "SCRATCH", value)
+        # a packet straight after the data word, after the idle cycle of the cancel
+        if offset == -2:
+            value = 0x5C00 + n + 1
+            case.write(other, cancel + 1, "top", "SCRATCH", value)
+        case.read(other, start + 220, "top", "SCRATCH")
+        reads.append(value)
+        start += 300
+    last = case.event(start, start + 3, modest_event(case))
+    final = last + case.depth * 4 + 60 + FRAME_WORDS + SETTLE
+    counters = [("top", name) for name in ("BAD_PACKETS", "CANCELLED", "LINK0_BAD_FRAMES", "LINK1_BAD_FRAMES",
+                                           "EVENTS")]
+    case.read_rounds(final, counters)
+    case.expected.update(scratch=reads, cancelled=len(scenarios),
+                         bad_frames=[sum(1 for f, kind, _ in scenarios if f == link and kind == "long")
+                                     for link in (0, 1)])
+
+
+def check_cancel_packet(case, outcome, lines):
+    final = outcome.final_counter
+    assert len(outcome.frames) == 1
+    assert final(("top", "CANCELLED")) == case.expected["cancelled"]
+    assert final(("top", "BAD_PACKETS")) == 0
+    assert [final(("top", "LINK%d_BAD_FRAMES" % link)) for link in (0, 1)] == case.expected["bad_frames"]
+    # one read after each scenario gives its last write, and the final reads the same value
+    scratch = [r.value for r in sorted(outcome.replies, key=lambda r: r.cycle) if r.top and r.addr == 0]
+    wanted = case.expected["scratch"]
+    assert scratch[:len(wanted)] == wanted and set(scratch[len(wanted):]) == {wanted[-1]}, ["%x" % v for v in scratch]
+    lines.append("SCRATCH reads: %s" % " ".join("%x" % v for v in scratch))
+    lines.append("cancelled: %s" % ", ".join(e.cancel_reason for e in outcome.events if e.cancelled))
+
+
 # RUNS
 
 RUNS = [
@@ -1448,7 +1705,14 @@ RUNS = [
     ("link_sync", 111, build_link_sync, check_link_sync, False),
     ("ties", 112, build_ties, check_ties, False),
     ("wrap_tail", 113, build_wrap_tail, check_wrap_tail, False),
+    ("drops", 114, build_drops, check_drops, False),
+    ("drop_saturation", 115, build_drop_saturation, check_drop_saturation, False),
+    ("cancel_packet", 116, build_cancel_packet, check_cancel_packet, False),
+    ("drop_flag_depth20", 117, build_drop_flag_depth20, check_drop_flag_depth20, False),
 ]
+
+# Cases built for one window depth, whatever the block's is
+FIXED_DEPTH = {"drop_flag_depth20": 20}
 
 
 def generate(name, seed, build, depth, adaptive):
@@ -1518,7 +1782,7 @@ def main():
     for name, seed, build, check, adaptive in RUNS:
         if options.runs and name not in options.runs:
             continue
-        case, cycles, outcome, fixes = generate(name, seed, build, depth, adaptive)
+        case, cycles, outcome, fixes = generate(name, seed, build, FIXED_DEPTH.get(name, depth), adaptive)
         lines = summary(case, cycles, outcome, fixes)
         check(case, outcome, lines)
         write_files(case, cycles, outcome, options.cases)
