@@ -128,12 +128,14 @@ $(TILE_GDS): $(TILE_FINAL)
 # results folder.
 .PHONY: eco-trial eco-trial-signoff eco-candidates
 ECO_START ?= $(TILE_RESULTS)
-ECO_PATCH ?= flow/iso_tile/eco_trial.patch
+ECO_PATCH ?=
 ECO_VARIANT ?= eco_trial
 ECO_RESULTS = $(TILE_FLOW)/results/asap7/iso_tile/$(ECO_VARIANT)
 tile_eco = $(call eco_layout,$(TILE_CONFIG),$(TILE_FLOW),$(ECO_START),$(ECO_PATCH),$(ECO_VARIANT),$(1))
 
 eco-trial: $(ECO_RESULTS)/6_final.gds
+
+$(if $(filter eco-trial eco-trial-signoff,$(MAKECMDGOALS)),$(if $(ECO_PATCH),,$(error eco-trial needs ECO_PATCH)))
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_START)/6_final.def $(ECO_PATCH) flow/eco.tcl
 	rm -rf $(ECO_RESULTS) $(TILE_FLOW)/logs/asap7/iso_tile/$(ECO_VARIANT) $(TILE_FLOW)/reports/asap7/iso_tile/$(ECO_VARIANT)
@@ -420,18 +422,23 @@ scan-en-rule:
 	grep -E 'SCAN FAIL: scan_en changed' $(SCAN_EN_DIR)/shift/sim.log
 
 # RELEASE LOCK-STEP
-# Release 1.1 (the working tree) and release 1.0 run side by side under the
-# testbench, which drives both through a stand-in iso_top and judges release
-# 1.1. Every output of the two is compared at every edge after reset. Each
-# case runs once from X, and the cases with resets in mid-event and the
-# back-to-back workload also run from random start states. Every run is
-# made even when one before it failed, and a run passes only when it
-# printed a nonzero count of compared cycles and no difference.
+# The working tree and release 1.3 (its commit's RTL with that commit's
+# source patch applied) run side by side under the testbench, which drives
+# both through a stand-in iso_top and judges the working tree. Every output
+# of the two is compared at every edge after reset. The two cases of the
+# repairs since release 1.3 are left out, since release 1.3 fails them
+# (make repairs-before). Each case runs once from X, and the cases with
+# resets in mid-event, the back-to-back workload and the drop cases also
+# run from random start states. Every run is made even when one before it
+# failed, and a run passes only when it printed a nonzero count of
+# compared cycles and no difference.
 .PHONY: lockstep lockstep-sources lockstep-run lockstep-fault
 LOCKSTEP_DIR ?= build/lockstep
-RELEASE_1_0 := 3e1164d
-LOCKSTEP_CASES ?= $(basename $(notdir $(wildcard tests/cases/*.stim)))
-LOCKSTEP_RANDOM_CASES ?= workload r5_reset_short r5_reset_long
+RELEASE_1_3 := e6e1f4f
+RELEASE_1_3_PATCH := eco/rtl.patch
+REPAIR_CASES := cancel_packet drop_flag_depth20
+LOCKSTEP_CASES ?= $(filter-out $(REPAIR_CASES),$(basename $(notdir $(wildcard tests/cases/*.stim))))
+LOCKSTEP_RANDOM_CASES ?= workload r5_reset_short r5_reset_long drops
 LOCKSTEP_SEEDS ?= 1 2
 LOCKSTEP_FAULT ?=
 LOCKSTEP_CELLS = $(LOCKSTEP_DIR)/cells/asap7_cells.v
@@ -457,7 +464,8 @@ lockstep: lockstep-sources $(LOCKSTEP_CELLS)
 	exit $$status
 
 lockstep-sources:
-	$(PYTHON) tests/lockstep/write_sources.py $(LOCKSTEP_DIR)/sources --base $(RELEASE_1_0) $(if $(LOCKSTEP_FAULT),--fault $(LOCKSTEP_FAULT))
+	$(PYTHON) tests/lockstep/write_sources.py $(LOCKSTEP_DIR)/sources --base $(RELEASE_1_3) \
+	  --base-patch $(RELEASE_1_3_PATCH) $(if $(LOCKSTEP_FAULT),--fault $(LOCKSTEP_FAULT))
 
 $(LOCKSTEP_CELLS): scripts/cell_models.py
 	mkdir -p $(@D)
@@ -470,12 +478,58 @@ lockstep-run: $(LOCKSTEP_CELLS)
 	  tb/iso_tb.sv,$(LOCKSTEP_LOG),$(LOCKSTEP_ARGS) +period_ns=1)
 	grep -E '^LOCKSTEP [1-9][0-9]* cycles compared, 0 differences' $(LOCKSTEP_LOG)
 
-# The merge's step enable without replay_start, in the release 1.1 copy
-# alone. The target passes only when the comparison failed the run.
+# The merge's step enable without replay_start, in the working copy alone.
+# The target passes only when the comparison failed the run.
 lockstep-fault:
 	! $(MAKE) --no-print-directory lockstep LOCKSTEP_DIR=$(LOCKSTEP_DIR)/fault LOCKSTEP_FAULT=merge_replay \
 	  LOCKSTEP_CASES=r2_replay LOCKSTEP_RANDOM_CASES=
 	grep -E 'LOCKSTEP DIFFERENCE cycle [0-9]+: ' $(LOCKSTEP_DIR)/fault/r2_replay.log
+
+# WINDOW DEPTH 20
+# The block at D = 20, which the specification offers but the layout does
+# not build: the RTL and the testbench copied with the depth set to 20, and
+# run on the cases that are built for that depth. DEPTH20_RTL may name
+# another RTL folder, such as release 1.3's.
+.PHONY: depth20 depth20-sources repairs-before
+DEPTH20_DIR ?= build/depth20
+DEPTH20_RTL ?= $(RTL_DIR)
+DEPTH20_CASES := drop_flag_depth20
+DEPTH20_LOG ?= $(DEPTH20_DIR)/$(DEPTH20_CASES).log
+
+depth20-sources:
+	rm -rf $(DEPTH20_DIR)/src
+	mkdir -p $(DEPTH20_DIR)/src/rtl $(DEPTH20_DIR)/src/tb
+	cp $(DEPTH20_RTL)/*.sv $(DEPTH20_DIR)/src/rtl/
+	sed -i 's/TILE_WINDOW_DEPTH = 12;/TILE_WINDOW_DEPTH = 20;/' $(DEPTH20_DIR)/src/rtl/iso_pkg.sv
+	sed 's/localparam int WINDOW_DEPTH = 12;/localparam int WINDOW_DEPTH = 20;/' tb/iso_tb.sv > $(DEPTH20_DIR)/src/tb/iso_tb.sv
+	grep -q 'TILE_WINDOW_DEPTH = 20;' $(DEPTH20_DIR)/src/rtl/iso_pkg.sv
+	grep -q 'localparam int WINDOW_DEPTH = 20;' $(DEPTH20_DIR)/src/tb/iso_tb.sv
+
+depth20: depth20-sources $(CELL_MODELS)
+	rm -f $(DEPTH20_LOG)
+	$(call simulate,iso_tb,$(CELL_MODELS) $(DEPTH20_DIR)/src/rtl/iso_pkg.sv \
+	  $(filter-out %_pkg.sv,$(sort $(wildcard $(DEPTH20_DIR)/src/rtl/*.sv))) $(DEPTH20_DIR)/src/tb/iso_tb.sv,\
+	  $(DEPTH20_LOG),+test=$(DEPTH20_CASES) +period_ns=1)
+
+# REPAIRS AGAINST RELEASE 1.3
+# The case of each repair since release 1.3 on release 1.3's RTL, where it
+# must fail: cancel_packet under the testbench, and drop_flag_depth20 at
+# D = 20. The target passes only when both runs failed on an output word
+# that the testbench reports as wrong.
+BEFORE_DIR := build/before
+BEFORE_RTL := $(BEFORE_DIR)/src/rtl
+
+repairs-before: $(CELL_MODELS)
+	rm -rf $(BEFORE_DIR)
+	mkdir -p $(BEFORE_DIR)/src
+	git archive $(RELEASE_1_3) rtl $(RELEASE_1_3_PATCH) | tar -x -C $(BEFORE_DIR)/src
+	patch -p1 -s -d $(BEFORE_DIR)/src < $(BEFORE_DIR)/src/$(RELEASE_1_3_PATCH)
+	! $(MAKE) --no-print-directory bench-run CHECK_RTL="$(BEFORE_RTL)/iso_pkg.sv \
+	  $$(ls $(BEFORE_RTL)/*.sv | grep -v _pkg.sv | tr "\n" " ")" BENCH_ARGS=+test=cancel_packet \
+	  BENCH_LOG=$(BEFORE_DIR)/cancel_packet.log
+	grep -E 'MISMATCH cycle [0-9]+: (unexpected word [0-9a-f]{16}|.*: expected [0-9a-f]{16}, got)' $(BEFORE_DIR)/cancel_packet.log
+	! $(MAKE) --no-print-directory depth20 DEPTH20_RTL=$(BEFORE_RTL) DEPTH20_DIR=$(BEFORE_DIR)/depth20
+	grep -E 'MISMATCH cycle [0-9]+: (unexpected word [0-9a-f]{16}|.*: expected [0-9a-f]{16}, got)' $(BEFORE_DIR)/depth20/drop_flag_depth20.log
 
 clean-flow:
 	rm -rf $(TILE_FLOW)/* $(TOP_FLOW)/*
@@ -502,46 +556,36 @@ pictures: $(PICTURE_TILE_DEF) $(PICTURE_TOP_DEF) $(PICTURE_TILE_LEF)
 # TESTS
 # The model's own tests, the committed cases against a fresh generation,
 # the sign-off command's source checks, the tile and top placed, the early
-# constraint checks, the floorplan checks and the placed tile's equivalence
-# with its RTL.
+# constraint checks, the floorplan checks, the placed tile's equivalence
+# with its RTL, the lock-step against release 1.3, the block at D = 20 and
+# the repairs' cases on release 1.3.
 SIGNOFF_CI := build/signoff
 
 cases-check:
 	$(PYTHON) tests/gen_cases.py --cases build/cases > build/cases.log
 	diff -r -x '*.log' tests/cases build/cases
 
-test: cases-check eco-cases-check
+test: cases-check
 	$(PYTHON) -m pytest -q tests/test_model.py
-	$(PYTHON) -m pytest -q $(ECO_SRC)/tests/test_model.py
 	signoff run signoff/iso_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/iso_top.ci -j $(THREADS)
-	signoff run signoff/iso_top_eco.toml --only design,bench --out $(SIGNOFF_CI)/iso_top_eco.ci -j $(THREADS)
 	signoff run signoff/iso_tile.toml --only lock,design --out $(SIGNOFF_CI)/iso_tile.ci -j $(THREADS)
 	$(MAKE) --no-print-directory tile-place top-place
 	$(MAKE) --no-print-directory early check-floorplan equiv-tile
-	$(MAKE) --no-print-directory lockstep lockstep-fault
+	$(MAKE) --no-print-directory lockstep lockstep-fault depth20 repairs-before
 
 # SIGN-OFF
-# Release 1.3: release 1.2's levels rebuilt to GDS and checked against their
-# fingerprint, the ECO applied to the tile and the top's GDS merged again,
-# the sign-off command on the ECO'd tile and then on the top, and the
-# project's own checks on the ECO'd layouts and the patched copy. Each step
+# Both levels built to GDS, the tile's views written, the sign-off command
+# on the tile and then on the top, and the project's own checks. Each step
 # runs even when one before it failed, and the target fails if any did.
 # RELEASE=1 runs the sign-off command with its release bars, under which
-# nothing may be open. signoff-1.2 signs off release 1.2 itself.
-.PHONY: signoff signoff-1.2 checks checks-eco handoff handoff-sdc handoff-check lef-pins top-abstract
+# nothing may be open.
+.PHONY: signoff checks handoff handoff-sdc handoff-check lef-pins top-abstract
 SIGNOFF_DIR := build/signoff
 SIGNOFF_FLAGS = -j $(THREADS)$(if $(RELEASE), --release)
 CHECKS := pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule \
-  lockstep lockstep-fault power-record
+  lockstep lockstep-fault depth20 repairs-before power-record
 
-signoff: tile-final tile-views top-final eco-fingerprint top-eco eco-synth
-	status=0; \
-	signoff run signoff/iso_tile_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile_eco || status=1; \
-	signoff run signoff/iso_top_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top_eco || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	exit $$status
-
-signoff-1.2: tile-final tile-views top-final
+signoff: tile-final tile-views top-final
 	status=0; \
 	signoff run signoff/iso_tile.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_tile || status=1; \
 	signoff run signoff/iso_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/iso_top || status=1; \
@@ -551,27 +595,6 @@ signoff-1.2: tile-final tile-views top-final
 checks:
 	status=0; \
 	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
-
-# The same checks on release 1.3, from the ECO sign-off runs, and those of
-# the ECO itself.
-ECO_TOP_RTL = $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-ECO_CHECK_VARS = CHECK_TILE_DEF=$(TILE_ECO_FINAL) CHECK_TOP_DEF=$(TOP_ECO_FINAL) \
-  CHECK_TILE_LEF=$(TILE_ECO_VIEWS)/iso_tile.lef CHECK_TILE_LIB_SS=$(TILE_ECO_VIEWS)/iso_tile_slow.lib \
-  CHECK_TILE_LIB_FF=$(TILE_ECO_VIEWS)/iso_tile_fast.lib CHECK_TILE_RUN=$(SIGNOFF_DIR)/iso_tile_eco \
-  CHECK_TOP_RUN=$(SIGNOFF_DIR)/iso_top_eco TILE_SCAN_RECORD=$(TILE_ECO_RESULTS)/scan_chains.txt \
-  CHECK_RTL="$(ECO_TOP_RTL)" XCHECK_TILE="$(ECO_TILE_RTL)" CHECK_BENCH=$(ECO_SRC)/tb/iso_tb.sv \
-  POWER_RUN=$(SIGNOFF_DIR)/iso_tile_eco REPORT_FLOPS="u_capture/drop_seen* u_capture/dropped*"
-ECO_CHECKS := eco-fingerprint-top lockstep-eco lockstep-eco-fault mask-changes
-
-checks-eco: eco-copy
-	status=0; \
-	for check in $(CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
-	done; \
-	for check in $(ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -599,30 +622,27 @@ top-abstract: $(TOP_LEF)
 $(TOP_LEF): $(TOP_GDS)
 	$(call top_stage,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=slow)
 
-handoff: tile-eco-views top-eco top-abstract eco-copy
-	signoff run signoff/iso_tile_eco.toml --only parasitics,slack --out $(call handoff_run,iso_tile) -j $(THREADS)
-	signoff run signoff/iso_top_eco.toml --only parasitics,slack --out $(call handoff_run,iso_top) -j $(THREADS)
+handoff: tile-views top-abstract
+	signoff run signoff/iso_tile.toml --only parasitics,slack --out $(call handoff_run,iso_tile) -j $(THREADS)
+	signoff run signoff/iso_top.toml --only parasitics,slack --out $(call handoff_run,iso_top) -j $(THREADS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/iso_tile $(HANDOFF_DIR)/iso_top
-	cp $(TILE_ECO_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
-	cp $(TILE_ECO_VIEWS)/iso_tile.lef $(TILE_ECO_VIEWS)/iso_tile_slow.lib $(TILE_ECO_VIEWS)/iso_tile_typical.lib \
-	  $(TILE_ECO_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
+	cp $(TILE_GDS) $(HANDOFF_DIR)/iso_tile/iso_tile.gds
+	cp $(TILE_VIEWS)/iso_tile.lef $(TILE_VIEWS)/iso_tile_slow.lib $(TILE_VIEWS)/iso_tile_typical.lib \
+	  $(TILE_VIEWS)/iso_tile_fast.lib $(HANDOFF_DIR)/iso_tile/
 	cp $(call handoff_run,iso_tile)/layout/final.v $(HANDOFF_DIR)/iso_tile/iso_tile.v
 	cp $(call handoff_run,iso_tile)/parasitics/*.spef $(HANDOFF_DIR)/iso_tile/
-	cp $(TOP_ECO_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
+	cp $(TOP_GDS) $(HANDOFF_DIR)/iso_top/iso_top.gds
 	cp $(TOP_LEF) $(HANDOFF_DIR)/iso_top/
 	cp $(call handoff_run,iso_top)/layout/final.v $(HANDOFF_DIR)/iso_top/iso_top.v
 	cp $(call handoff_run,iso_top)/parasitics/*.spef $(HANDOFF_DIR)/iso_top/
-	$(PYTHON) scripts/spare_cells.py write iso_tile $(TILE_ECO_FINAL) $(TIMING_LEFS) $(SPARE_USED) \
-	  -o $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt
-	$(PYTHON) scripts/spare_cells.py write iso_top $(TOP_ECO_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	$(PYTHON) scripts/spare_cells.py write iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spares.txt
+	$(PYTHON) scripts/spare_cells.py write iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
 	  -o $(HANDOFF_DIR)/iso_top/iso_top_spares.txt
-	$(PYTHON) scripts/spare_cells.py clocks iso_tile $(TILE_ECO_FINAL) $(TIMING_LEFS) \
-	  -o $(HANDOFF_DIR)/iso_tile/iso_tile_spare_clocks.txt
-	$(PYTHON) scripts/spare_cells.py clocks iso_top $(TOP_ECO_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
+	$(PYTHON) scripts/spare_cells.py clocks iso_tile $(TILE_FINAL) $(TIMING_LEFS) -o $(HANDOFF_DIR)/iso_tile/iso_tile_spare_clocks.txt
+	$(PYTHON) scripts/spare_cells.py clocks iso_top $(TOP_FINAL) $(TIMING_LEFS) $(HANDOFF_DIR)/iso_tile/iso_tile.lef \
 	  -o $(HANDOFF_DIR)/iso_top/iso_top_spare_clocks.txt
-	$(MAKE) --no-print-directory mask-changes MASK_CHANGES=$(HANDOFF_DIR)/mask_changes.txt
-	$(MAKE) --no-print-directory handoff-sdc handoff-check CHECK_TILE_DEF=$(TILE_ECO_FINAL) CHECK_TOP_DEF=$(TOP_ECO_FINAL)
+	$(MAKE) --no-print-directory handoff-sdc handoff-check
 	ls -l $(HANDOFF_DIR)/*
 
 # Design of a level at a corner for the router's timer: the released
@@ -701,205 +721,3 @@ lef-pins:
 	$(PYTHON) scripts/lef_pins.py compare $(CHECK_TILE_LEF) $(TILE_RELEASED_PINS) || status=1; \
 	$(PYTHON) scripts/lef_pins.py compare $(TOP_LEF) $(TOP_RELEASED_PINS) || status=1; \
 	exit $$status
-
-# RELEASE 1.3: DROP FLAG BY A METAL-ONLY ECO
-# The sources above stay at release 1.2 and build its routed tile and top.
-# The change lives in eco/: patches of the RTL, the model, the testbench and
-# the cases, applied to a copy under build/, and the netlist patch that the
-# ECO stage applies to release 1.2's routed tile. The copy's RTL is the
-# reference that the ECO'd tile is proved against.
-.PHONY: eco-copy eco-synth
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_COPIED := rtl model tb tests designs design.json
-ECO_SOURCE_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
-ECO_TILE_RTL := $(patsubst $(RTL_DIR)/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
-ECO_TILE_NETLIST := $(ECO_DIR)/synth/iso_tile/iso_tile.v
-
-eco-copy: $(ECO_SRC)/design.json
-eco-synth: $(ECO_TILE_NETLIST)
-
-$(eval $(call content_stamp,eco_copy,$(sort $(shell find $(ECO_COPIED) -type f)) $(ECO_SOURCE_PATCHES)))
-$(ECO_SRC)/design.json: $(call stamp,eco_copy)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
-	$(foreach patch,$(ECO_SOURCE_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch)$(newline))
-	touch $@
-
-# The copy's cases against a fresh generation by the copy's model.
-.PHONY: eco-cases-check
-eco-cases-check: eco-copy
-	rm -rf $(ECO_DIR)/cases
-	$(PYTHON) $(ECO_SRC)/tests/gen_cases.py --cases $(ECO_DIR)/cases > $(ECO_DIR)/cases.log
-	diff -r -x '*.log' $(ECO_SRC)/tests/cases $(ECO_DIR)/cases
-
-# The patched tile, synthesized as release 1.2's was. The sign-off command's
-# equivalence check compares the ECO'd tile with this netlist.
-$(ECO_TILE_NETLIST): $(ECO_SRC)/design.json $(call stamp,tile_synth)
-	$(call synthesize,iso_tile,$(@D),$(ECO_TILE_RTL),constraints/iso_tile.sdc,,)
-
-# RELEASE 1.2 FINGERPRINT
-# The rebuilt layouts of release 1.2 against the fingerprint of the
-# released ones, before every build of the ECO.
-.PHONY: eco-fingerprint
-RELEASE_FINGERPRINT := eco/release_1.2.fingerprint
-
-# The top of release 1.2 was placed on the routed tile's timing views, which
-# tile-views writes into the tile's results folder, so they are made first.
-eco-fingerprint: $(TILE_FINAL) $(TILE_VIEWS)/iso_tile.lef $(TOP_FINAL)
-	$(PYTHON) scripts/layout_fingerprint.py check $(RELEASE_FINGERPRINT) $(TILE_FINAL) $(TOP_FINAL)
-
-# ECO OF THE TILE
-# The netlist patch on release 1.2's routed tile, in the flow variant eco:
-# the edits and the touched nets routed again (flow/eco.tcl), then the
-# flow's own final report and GDS.
-.PHONY: tile-eco
-TILE_ECO_VARIANT := eco
-TILE_ECO_RESULTS := $(TILE_FLOW)/results/asap7/iso_tile/$(TILE_ECO_VARIANT)
-TILE_ECO_PATCH := eco/iso_tile_layout.patch
-TILE_ECO_FINAL := $(TILE_ECO_RESULTS)/6_final.def
-TILE_ECO_GDS := $(TILE_ECO_RESULTS)/6_final.gds
-tile_release_eco = $(call eco_layout,$(TILE_CONFIG),$(TILE_FLOW),$(TILE_RESULTS),$(TILE_ECO_PATCH),$(TILE_ECO_VARIANT),$(1))
-
-tile-eco: $(TILE_ECO_GDS)
-
-$(eval $(call content_stamp,tile_eco,$(TILE_ECO_PATCH) flow/eco.tcl))
-$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_FINAL) $(call stamp,tile_eco) | eco-fingerprint
-	rm -rf $(TILE_ECO_RESULTS) $(TILE_FLOW)/logs/asap7/iso_tile/$(TILE_ECO_VARIANT) \
-	  $(TILE_FLOW)/reports/asap7/iso_tile/$(TILE_ECO_VARIANT)
-	$(call tile_release_eco,run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco)
-
-$(TILE_ECO_FINAL): $(TILE_ECO_RESULTS)/5_route.odb $(call stamp,tile_final)
-	$(call tile_release_eco,do-finish)
-
-$(TILE_ECO_GDS): $(TILE_ECO_FINAL)
-	$(call tile_release_eco,do-gds)
-
-# Views of the ECO'd tile, written as tile-views writes release 1.2's: the
-# sign-off command's extraction of the ECO'd tile, and each corner's timing
-# view in a session of its own from constraints without drivers. The LEF
-# must come out as release 1.2's.
-.PHONY: tile-eco-views
-TILE_ECO_VIEWS := $(TILE_FLOW)/views_eco
-TILE_ECO_EXTRACTION = $(SIGNOFF_DIR)/iso_tile_eco.rc
-
-tile-eco-views: $(TILE_ECO_VIEWS)/iso_tile.lef
-
-$(TILE_ECO_VIEWS)/iso_tile.lef: $(TILE_ECO_GDS) $(ECO_SRC)/design.json
-	mkdir -p $(TILE_ECO_VIEWS)
-	signoff run signoff/iso_tile_eco.toml --only parasitics --out $(TILE_ECO_EXTRACTION) -j $(THREADS)
-	cp $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_views.odb
-	grep -v '^set_driving_cell' $(TILE_ECO_RESULTS)/6_final.sdc > $(TILE_ECO_RESULTS)/6_views.sdc
-	$(foreach pair,$(view_corners),\
-	  cp $(TILE_ECO_EXTRACTION)/parasitics/$(lastword $(subst :, ,$(pair))).spef $(TILE_ECO_RESULTS)/6_views.spef$(newline)\
-	  $(call tile_release_eco,do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$(firstword $(subst :, ,$(pair))))$(newline)\
-	  cp $(TILE_ECO_RESULTS)/iso_tile_$(firstword $(subst :, ,$(pair))).lib $(TILE_ECO_VIEWS)/$(newline))
-	cp $(TILE_ECO_RESULTS)/iso_tile.lef $@
-	$(PYTHON) scripts/lef_pins.py compare $@ $(TILE_RELEASED_PINS)
-
-# ECO OF THE TOP
-# Release 1.2's top layout, copied unchanged into the flow variant eco, and
-# its GDS merged again with the ECO'd tile's.
-.PHONY: top-eco
-TOP_ECO_RESULTS := $(TOP_FLOW)/results/asap7/iso_top/$(TILE_ECO_VARIANT)
-TOP_ECO_FINAL := $(TOP_ECO_RESULTS)/6_final.def
-TOP_ECO_GDS := $(TOP_ECO_RESULTS)/6_final.gds
-top_release_eco = $(call eco_layout,$(TOP_CONFIG),$(TOP_FLOW),$(TOP_RESULTS),,$(TILE_ECO_VARIANT),\
-  TILE_VIEW_DIR=$(abspath $(TILE_ECO_RESULTS)) $(1))
-
-top-eco: $(TOP_ECO_GDS)
-
-$(TOP_ECO_FINAL): $(TOP_FINAL) | eco-fingerprint
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_FLOW)/logs/asap7/iso_top/$(TILE_ECO_VARIANT)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_FLOW)/logs/asap7/iso_top/$(TILE_ECO_VARIANT)
-	cp $(addprefix $(TOP_RESULTS)/6_final.,odb def sdc v spef) $(TOP_ECO_RESULTS)/
-
-$(TOP_ECO_GDS): $(TOP_ECO_FINAL) $(TILE_ECO_GDS) $(TILE_ECO_VIEWS)/iso_tile.lef
-	$(call top_release_eco,do-gds)
-
-# The top's DEF of release 1.3 against release 1.2's fingerprint, since the
-# top's layout must not change at all.
-.PHONY: eco-fingerprint-top
-
-eco-fingerprint-top: $(TOP_ECO_FINAL)
-	$(PYTHON) scripts/layout_fingerprint.py check $(RELEASE_FINGERPRINT) $(TOP_ECO_FINAL)
-
-# MASK CHANGES
-# Release 1.2's GDS against release 1.3's, tile and block, by an XOR of
-# merged shapes on every layer. Nothing below M1 may change, and an M1
-# change must be a via landing at a pin that the patch joined or left.
-.PHONY: mask-changes
-PYTHON_EXE ?= python3
-MASK_CHANGES ?= $(CHECKS_DIR)/eco/mask_changes.txt
-SPARE_USED := --patch $(TILE_ECO_PATCH)
-
-mask-changes: $(TILE_ECO_GDS) $(TOP_ECO_GDS)
-	$(PYTHON_EXE) scripts/mask_changes.py --tile $(TILE_GDS) $(TILE_ECO_GDS) --tile-def $(TILE_FINAL) \
-	  --block $(TOP_GDS) $(TOP_ECO_GDS) --block-def $(TOP_FINAL) --patch $(TILE_ECO_PATCH) --lef $(CELL_LEFS) \
-	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --threads $(CHECK_THREADS) -o $(MASK_CHANGES)
-
-# RELEASE 1.3 LOCK-STEP
-# The patched copy's RTL (release 1.3) and the working tree's (release 1.2)
-# run side by side under the copy's testbench, which drives both through a
-# stand-in iso_top and judges release 1.3. The copy's model predicts every
-# result word that carries the drop flag. In those cycles the two may differ
-# in bit 16 alone, and must, and in every other cycle they must agree. Each
-# case of the copy runs once from X, and the cases with resets in mid-event,
-# the back-to-back workload and the drop cases also run from random start
-# states. Every run is made even when one before it failed, and a run passes
-# only when it printed a nonzero count of compared cycles and no difference.
-.PHONY: lockstep-eco lockstep-eco-sources lockstep-eco-run lockstep-eco-fault
-LOCKSTEP_ECO_DIR ?= build/lockstep_eco
-LOCKSTEP_ECO_RTL ?= $(ECO_SRC)/rtl
-LOCKSTEP_ECO_CASES ?=
-LOCKSTEP_ECO_RANDOM_CASES ?= workload r5_reset_short r5_reset_long drops
-LOCKSTEP_ECO_LOG ?= $(LOCKSTEP_ECO_DIR)/run.log
-LOCKSTEP_ECO_ARGS ?= +test=workload
-
-# The case list is read from the copy when the target runs, so that a copy
-# made by this run is the one checked. An empty list fails.
-lockstep-eco: lockstep-eco-sources $(LOCKSTEP_CELLS)
-	@cases="$(LOCKSTEP_ECO_CASES)"; \
-	if [ -z "$$cases" ]; then cases=$$(ls $(ECO_SRC)/tests/cases | sed -n 's/\.stim$$//p'); fi; \
-	if [ -z "$$cases" ]; then echo "no cases in $(ECO_SRC)/tests/cases"; exit 1; fi; \
-	rm -rf $(LOCKSTEP_ECO_DIR)/flags $(LOCKSTEP_ECO_DIR)/*.log $(LOCKSTEP_ECO_DIR)/random; \
-	$(PYTHON) tests/lockstep/eco_flags.py --root $(ECO_SRC) --out $(LOCKSTEP_ECO_DIR)/flags $$cases || exit 1; \
-	status=0; \
-	for case in $$cases; do \
-	  $(MAKE) --no-print-directory lockstep-eco-run LOCKSTEP_ECO_LOG=$(LOCKSTEP_ECO_DIR)/$$case.log \
-	    LOCKSTEP_ECO_ARGS="+test=$$case +flags=$(LOCKSTEP_ECO_DIR)/flags/$$case.flags" || status=1; \
-	done; \
-	for case in $(LOCKSTEP_ECO_RANDOM_CASES); do \
-	  for seed in $(LOCKSTEP_SEEDS); do \
-	    $(MAKE) --no-print-directory lockstep-eco-run LOCKSTEP_ECO_LOG=$(LOCKSTEP_ECO_DIR)/random/$$case.$$seed.log \
-	      LOCKSTEP_ECO_ARGS="+test=$$case +flags=$(LOCKSTEP_ECO_DIR)/flags/$$case.flags $(call random_start,$$seed,iso_top)" \
-	      || status=1; \
-	  done; \
-	done; \
-	grep -H '^LOCKSTEP ' $(LOCKSTEP_ECO_DIR)/*.log $(LOCKSTEP_ECO_DIR)/random/*.log 2>/dev/null; \
-	exit $$status
-
-lockstep-eco-sources: eco-copy
-	$(PYTHON) tests/lockstep/write_sources.py $(LOCKSTEP_ECO_DIR)/sources --eco $(LOCKSTEP_ECO_RTL)
-
-lockstep-eco-run: $(LOCKSTEP_CELLS)
-	rm -f $(LOCKSTEP_ECO_LOG)
-	$(call simulate,iso_tb,$(LOCKSTEP_CELLS) $$(cat $(LOCKSTEP_ECO_DIR)/sources/files.txt) tests/lockstep/eco_lockstep.sv \
-	  $(ECO_SRC)/tb/iso_tb.sv,$(LOCKSTEP_ECO_LOG),$(LOCKSTEP_ECO_ARGS) +period_ns=1)
-	grep -E '^LOCKSTEP [1-9][0-9]* cycles compared, 0 differences' $(LOCKSTEP_ECO_LOG)
-
-# The copy with the drop flag one event late (the fault patch of that name
-# on a copy of its RTL), on the drop cases alone. The target passes only
-# when the comparison failed the run.
-LOCKSTEP_ECO_FAULT := $(LOCKSTEP_ECO_DIR)/fault
-
-lockstep-eco-fault: eco-copy
-	rm -rf $(LOCKSTEP_ECO_FAULT)
-	mkdir -p $(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)
-	cp -r $(ECO_SRC)/rtl $(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)/
-	patch -p1 -s -d $(LOCKSTEP_ECO_FAULT) < eco/faults/drop_flag_event_late.patch
-	! $(MAKE) --no-print-directory lockstep-eco LOCKSTEP_ECO_DIR=$(LOCKSTEP_ECO_FAULT) \
-	  LOCKSTEP_ECO_RTL=$(LOCKSTEP_ECO_FAULT)/$(ECO_SRC)/rtl LOCKSTEP_ECO_CASES=drops LOCKSTEP_ECO_RANDOM_CASES=
-	grep -E 'LOCKSTEP DIFFERENCE cycle [0-9]+: out_data' $(LOCKSTEP_ECO_FAULT)/drops.log

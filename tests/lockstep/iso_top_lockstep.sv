@@ -14,8 +14,8 @@ module iso_top (
   output logic [7:0]  scan_out
 );
 
-  // RELEASE 1.1
-  release11_iso_top u_release11 (
+  // WORKING TREE
+  current_iso_top u_current (
     .clk(clk),
     .rst_n(rst_n),
     .link0_data(link0_data),
@@ -31,12 +31,12 @@ module iso_top (
     .scan_out(scan_out)
   );
 
-  // RELEASE 1.0
+  // EARLIER RELEASE
   logic [63:0] base_out_data;
   logic        base_out_valid;
   logic [7:0]  base_scan_out;
 
-  release10_iso_top u_release10 (
+  base_iso_top u_base (
     .clk(clk),
     .rst_n(rst_n),
     .link0_data(link0_data),
@@ -63,10 +63,10 @@ module iso_top (
   int compared = 0;
   int differences = 0;
 
-  task automatic differ(input int cycle, input string port, input string release11, input string release10);
+  task automatic differ(input int cycle, input string port, input string current, input string base);
     if (differences == 0)
-      $error("LOCKSTEP DIFFERENCE cycle %0d: %s is %s in release 1.1 and %s in release 1.0", cycle, port, release11,
-             release10);
+      $error("LOCKSTEP DIFFERENCE cycle %0d: %s is %s in the working tree and %s in the earlier release", cycle, port,
+             current, base);
     differences++;
   endtask
 

@@ -3,12 +3,13 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 DECLARATION = re.compile(r"^\s*(module|package)\s+(\w+)", re.M)
 
-# Enables broken on purpose in the release 1.1 copy, to see the comparison fail
+# Enables broken on purpose in the working tree's copy, to see the comparison fail
 FAULTS = {
     "merge_replay": ("rtl/iso_merge.sv",
                      ".enable(merge_start || replay_start || advance)",
@@ -34,17 +35,23 @@ def committed_sources(commit):
     return {path: git("show", f"{commit}:{path}") for path in paths}
 
 
+def patched(sources, patch_file, commit):
+    # The patch as the commit holds it, applied to the commit's sources.
+    patch_text = git("show", f"{commit}:{patch_file}")
+    with tempfile.TemporaryDirectory() as folder:
+        for path, text in sources.items():
+            (Path(folder) / path).parent.mkdir(parents=True, exist_ok=True)
+            (Path(folder) / path).write_text(text)
+        result = subprocess.run(["patch", "-p1", "-s", "-d", folder], input=patch_text, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"write_sources.py: {patch_file} of {commit} does not apply: {result.stdout}{result.stderr}")
+        return {path: (Path(folder) / path).read_text() for path in sources}
+
+
 def working_sources():
     paths = sorted((ROOT / "rtl").glob("*.sv"))
     if not paths:
         sys.exit("write_sources.py: no RTL in rtl/")
-    return {f"rtl/{path.name}": path.read_text() for path in paths}
-
-
-def folder_sources(folder):
-    paths = sorted(folder.glob("*.sv"))
-    if not paths:
-        sys.exit(f"write_sources.py: no RTL in {folder}")
     return {f"rtl/{path.name}": path.read_text() for path in paths}
 
 
@@ -94,23 +101,16 @@ def rename(sources, prefix, label):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path, help="folder for the renamed sources and files.txt")
-    parser.add_argument("--base", help="commit of release 1.0")
-    parser.add_argument("--fault", help="break one enable of the release 1.1 copy: " + ", ".join(FAULTS))
-    parser.add_argument("--eco", type=Path,
-                        help="RTL folder of the patched copy, compared as release 1.3 with the working tree as 1.2")
+    parser.add_argument("--base", required=True, help="commit of the earlier release")
+    parser.add_argument("--base-patch", help="source patch in that commit that makes the release")
+    parser.add_argument("--fault", help="break one enable of the working tree's copy: " + ", ".join(FAULTS))
     arguments = parser.parse_args()
 
-    # Release 1.3 is the ECO's patched copy, whose faults come as patches on that copy.
-    if arguments.eco:
-        if arguments.base or arguments.fault:
-            parser.error("--eco takes neither --base nor --fault")
-        releases = [("release12_", "release 1.2", working_sources()),
-                    ("release13_", "release 1.3", folder_sources(arguments.eco))]
-    else:
-        if not arguments.base:
-            parser.error("--base is required without --eco")
-        releases = [("release10_", "release 1.0", committed_sources(arguments.base)),
-                    ("release11_", "release 1.1", working_sources())]
+    base = committed_sources(arguments.base)
+    if arguments.base_patch:
+        base = patched(base, arguments.base_patch, arguments.base)
+    releases = [("base_", f"release at {arguments.base}", base),
+                ("current_", "working tree", working_sources())]
     if arguments.fault:
         break_enable(releases[1][2], arguments.fault)
 
@@ -127,7 +127,7 @@ def main():
         print(f"{label}: {len(order)} files")
     (arguments.out / "files.txt").write_text("\n".join(listed) + "\n")
     if arguments.fault:
-        print(f"release 1.1 written with fault {arguments.fault}")
+        print(f"working tree written with fault {arguments.fault}")
 
 
 if __name__ == "__main__":
