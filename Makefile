@@ -201,7 +201,7 @@ $(TILE_VIEWS)/iso_tile.lef: $(TILE_GDS)
 # later stage starts from the database that the one before it saved.
 .PHONY: top-cts top-route top-final
 TOP_CONFIG := flow/iso_top/config.mk
-TOP_PLACE_SCRIPTS := $(TOP_CONFIG) flow/iso_top/tiles.tcl flow/iso_top/clock_pin.tcl \
+TOP_PLACE_SCRIPTS := $(TOP_CONFIG) flow/iso_top/tiles.tcl flow/iso_top/pins.tcl handoff/iso_top_pins_1.0.txt \
   flow/iso_top/strip_taps.tcl flow/iso_top/pdn.tcl flow/iso_top/strip_region.tcl flow/iso_top/scan.tcl \
   flow/iso_top/global_place.tcl flow/spare_cells.tcl \
   flow/dont_use.tcl flow/scan_swap.tcl flow/report_place.tcl

@@ -52,12 +52,16 @@ export MACRO_ROWS_HALO_Y = 1.35
 export POST_TAPCELL_TCL = $(HOOKS)/strip_taps.tcl
 
 # PINS
-# Every block port on the south edge; clk at the foot of the clock strip.
+# Every block port on the south edge, at its place of release 1.0 (the
+# table that handoff/ keeps); clk at the foot of the clock strip. The pin
+# placer's settings stay for any port that the table lacks, which the hook
+# refuses.
 export IO_PLACER_V = M5
 export IO_PLACER_H = M4
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
-export PRE_IO_PLACEMENT_TCL = $(HOOKS)/clock_pin.tcl
+export PRE_IO_PLACEMENT_TCL = $(HOOKS)/pins.tcl
 export CLOCK_PIN_X = 2.988
+export RELEASED_PINS = $(PROJECT_DIR)/handoff/iso_top_pins_1.0.txt
 
 # POWER GRID
 # M1 and M2 rails, M5 straps in the band and strip, M6 straps across the
