@@ -3,29 +3,32 @@ Tocantins-ISO design review
 
 The plan of Tocantins-ISO was checked against the requirements before design
 work, by working concrete cases through it and keeping only the faults that a
-case could show. Cases R1 to R7 were found in the architecture plan, and
-cases S1 to S6 in the revised plan that the specification now states. The
-fixes below are those that the interface note and the specification carry.
-Cases T1 to T7 were found when the scan chains were changed to turn inside
-tile 15 (specification, Scan), by a review of the changed plan against the
+case could show. Cases R1 to R7 were found in the architecture plan, and cases
+S1 to S6 in the revised plan that the specification now states. The fixes
+below are those that the interface note and the specification carry. Cases T1
+to T7 were found when the scan chains were changed to turn inside tile 15
+(specification, Scan), by a review of the changed plan against the
 requirements that worked the shift, equivalence, hold, pin match and reset
-cases through it. Cases P1 to P4 come from a review of the clock gate
-enables of release 1.1 (specification, Clock gating), held apart from their
-design. It worked the enables through an event with no tracks, 36 tracks
-with the full replay, events back to back, a configuration packet and a
-readback between events, reset in mid-event, and a scan shift with the
-return to functional mode, and found no case in which an enable drops a
-load that the function needs. Cases E1 to E5 come from a reading of the
-release 1.3 plan, the drop flag as a metal-only ECO (specification, RTL
-freeze), and the plan was corrected for each before the work. ``make lockstep`` runs release 1.0 and
-release 1.1 side by side on every case of the testbench and compares every
-output of the block in every cycle after reset.
+cases through it. Cases P1 to P4 come from a review of the clock gate enables
+of release 1.1 (specification, Clock gating), held apart from their design. It
+worked the enables through an event with no tracks, 36 tracks with the full
+replay, events back to back, a configuration packet and a readback between
+events, reset in mid-event, and a scan shift with the return to functional
+mode, and found no case in which an enable drops a load that the function
+needs. Cases E1 to E5 come from a reading of the release 1.3 plan, the drop
+flag as a metal-only ECO (specification, RTL freeze), and the plan was
+corrected for each before the work. Cases F1 and F2 are failing cases of the
+release 1.3 RTL, whose fixes release 1.4 carries (specification, RTL freeze).
+``make lockstep`` runs the RTL beside release 1.3 on every case of the
+testbench but those of F1 and F2, and compares every output of the block in
+every cycle after reset. At release 1.1 it ran release 1.1 beside release 1.0
+in the same way.
 
-Each row names the run that covers it. The testbench runs are selected by
-name (``+test=NAME``), and all twelve pass on the RTL (bench check of
-``make test``), as does ``wrap_tail``, which the top's sign-off runs as an
-extra bench. The timing rows are covered by the sign-off runs of both
-levels and by the project's clock report, whose results the run records give.
+Each row names the run that covers it. The testbench runs are selected by name
+(``+test=NAME``, with several names in one run separated by commas), and
+``make test`` runs every one of them in its bench check. The timing rows are
+covered by the sign-off runs of both levels and by the project's clock report,
+whose results the run records give.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +137,9 @@ levels and by the project's clock report, whose results the run records give.
        a configuration register.
      - high
      - Packet headers carry kind 3 and must follow a cycle with ``valid``
-       low. After reset and after a cancel both receivers are in the
-       synchronizing state, which ignores every valid word until a header or
-       an idle cycle.
+       low. After reset both receivers are in the synchronizing state, and
+       so is a receiver whose frame a cancel cuts. That state ignores every
+       valid word until a header or an idle cycle.
      - ``link_sync``
    * - S3
      - A read to all tiles makes sixteen tiles answer, while the decoder has
@@ -184,7 +187,7 @@ levels and by the project's clock report, whose results the run records give.
        bench, which would then pass.
      - medium
      - The tracer requires the eight block chains to hold every scan flop
-       of the block (108,005), and fails otherwise. With tile 3 tied to 15
+       of the block, and fails otherwise. With tile 3 tied to 15
        it reports 28,013 and fails; with tile 15 tied to 14 it finds no path
        on any chain.
      - ``make scan-sim`` (run record "Scan chains turned in tile 15")
@@ -333,11 +336,31 @@ levels and by the project's clock report, whose results the run records give.
      - Editing ``rtl/`` and the tests in place would leave no build of the
        database that the patch names.
      - high
-     - ``rtl/``, ``model/``, ``tb/``, ``tests/`` and the flow stay at
-       release 1.2. The change is in ``eco/`` as patches that make applies
-       to a copy under ``build/``, and the netlist patch for the routed
-       tile. ``make signoff`` rebuilds release 1.2 and checks it against
-       the committed fingerprint before the ECO.
+     - For release 1.3, ``rtl/``, ``model/``, ``tb/``, ``tests/`` and the
+       flow stay at release 1.2. The change is in ``eco/`` as patches that
+       make applies to a copy under ``build/``, and the netlist patch for
+       the routed tile. ``make signoff`` at commit e6e1f4f rebuilds release
+       1.2 and checks it against the committed fingerprint before the ECO.
      - ``make eco-fingerprint`` passes on the rebuilt layouts and failed
        on a tile DEF with one cell moved; ``make signoff RELEASE=1`` from a
        clean clone (run record "make signoff from a clean checkout", release 1.3)
+   * - F1
+     - At window depth 20, with events 150 to 152 cycles apart, the last
+       result words of tiles 13 to 15 carry the next event's drop flag,
+       because they enter the result chain after that event's close.
+     - medium
+     - The decision bank holds the flag (``held_dropped``) with every other
+       field of the result word, and bit 16 of every result word comes from
+       the bank.
+     - case ``drop_flag_depth20``, run at D = 20 by ``make depth20``, which
+       fails on release 1.3's RTL (``make repairs-before``)
+   * - F2
+     - The other link's frame error or header timeout cancels the event in
+       the cycle of a good configuration packet's header, or in the cycle
+       before it. The packet is lost, and no counter shows it.
+     - high
+     - A cancel moves only a receiver that is inside a frame to the
+       synchronizing state. A receiver between frames keeps its state, and
+       its packet is applied.
+     - case ``cancel_packet`` in the testbench's run list, which fails on
+       release 1.3's RTL (``make repairs-before``)

@@ -11,11 +11,29 @@ specified in *Tocantins-ISO interface*, and the structure, floorplan and
 clocking in *Tocantins-ISO specification*.
 
 The sizes and delays below are measured on the routed block of release
-1.2, each with the run or check that gave it: the layouts of runs
-tile_final_8 and top_final_7, the sign-off runs tile_signoff_8 and
-top_signoff_7 and the project's checks on them. Release 1.3 changes the
-tile's metal and vias alone, and its own figures are given in Changes in
-release 1.3. The run records in the repository hold the details.
+1.4, each with the run or check that gave it: the layouts of runs
+tile_final_9 and top_final_9, the sign-off runs tile_signoff_9 and
+top_signoff_9 and the project's checks on them. The run records in the
+repository hold the details.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 repairs the drop flag at window depth 20 and the link receivers
+after a cancel, and is a new layout of both levels:
+
+- Result bit 16. The tile holds the flag with the rest of its result word,
+  and the flag stays with its event at every window depth (interface note,
+  Drop flag).
+- Packets. A cancel cuts only a frame that a link is in, and a good
+  configuration packet on the other link is applied (interface note, Frame
+  errors).
+- Layout. Both levels are placed and routed anew from the sources, not by an
+  ECO of release 1.3, and every hand-off view is built from that layout.
+  The outline and every pin of the block and the tile are those of release
+  1.0 (``make handoff-check``). The block's mean clock arrival at its
+  registers moves from 477.8 to 484.0 ps at SS and from 330.8 to 333.1 ps
+  at FF, and the correlator's balance must follow it (see Clock).
 
 Changes in release 1.3
 ----------------------
@@ -36,7 +54,7 @@ placed it. What changed for the chip team:
   tile of the block, and no other layer does. M1 and everything below it
   are release 1.2's. ``make mask-changes`` compares the GDS of both
   releases by an XOR of merged shapes on every layer (``mask_changes.txt``
-  in the hand-off):
+  in the hand-off of release 1.3):
 
   ======== ============================= ===============================
   Layer    Tile, difference polygons     Block, difference polygons
@@ -133,19 +151,18 @@ passed the whole sign-off run with the frozen check (run record
 "Metal-only ECO trial"). The top's spares are listed and checked in the
 same way, but no top ECO has been tried.
 
-Release 1.3 is made the same way, with its own targets. The sources in
-``rtl/``, ``model/``, ``tb/`` and ``tests/`` and the flow stay at release
-1.2, and the change is in ``eco/``:
+Release 1.3 was made this way, with its own targets, on release 1.2's routed
+tile. Its patches and scripts stay in the repository for reference and run
+at commit e6e1f4f, outside the build, because the sources now hold the drop
+flag and make builds both levels anew (specification, RTL freeze):
 
-- ``rtl.patch``, ``model.patch`` and ``bench.patch`` change a copy of the
-  sources under ``build/eco/src`` (``make eco-copy``). The copy's RTL is
-  what the ECO'd tile is proved against, and its testbench and cases are
-  those of the ECO's sign-off runs.
-- ``iso_tile_layout.patch`` is the netlist patch for release 1.2's routed
-  tile. ``make tile-eco`` applies it in the flow variant ``eco`` once
-  ``make eco-fingerprint`` has matched the rebuilt layouts of release 1.2
-  with ``release_1.2.fingerprint``, and ``make top-eco`` merges the new
-  tile into release 1.2's top layout.
+- ``eco/`` holds the patches of the sources (``rtl.patch``, ``model.patch``,
+  ``bench.patch``), the netlist patch for release 1.2's routed tile
+  (``iso_tile_layout.patch``), the fingerprint of release 1.2's layouts and
+  the planted faults of the flag.
+- ``flow/eco.tcl`` is the ECO stage, which ``make eco-trial`` also runs.
+- ``scripts/layout_fingerprint.py`` matches rebuilt layouts with the
+  fingerprint, and ``scripts/mask_changes.py`` lists the mask changes.
 - ``signoff/iso_tile_eco.toml`` and ``signoff/iso_top_eco.toml`` hold the
   locked limits, a frozen table against release 1.2, the power goals and
   the planted faults of the flag.
@@ -177,7 +194,7 @@ changed for the chip team:
 
 The behaviour at the ports is unchanged: the release 1.0 and 1.1 RTL give
 the same outputs in every cycle on every testbench case (``make
-lockstep``).
+lockstep`` at release 1.1).
 
 Outline
 -------
@@ -198,7 +215,7 @@ Abutment
 The tiles are identical and placed upright, so the north pins of tile k meet
 the south pins of tile k+1 straight across the channel.
 
-.. list-table:: Column geometry (top_final_7)
+.. list-table:: Column geometry (top_final_9)
    :header-rows: 1
    :widths: 40 25 35
 
@@ -309,7 +326,7 @@ The block has a single clock domain. The clock enters at the south-west
 corner, runs up the clock strip in a balanced column tree to one pin on the
 west edge of each tile, and reaches every flop through the tile's own tree.
 
-.. list-table:: Clock figures (``make clock-report`` on top_signoff_7)
+.. list-table:: Clock figures (``make clock-report`` on top_signoff_9)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -319,32 +336,32 @@ west edge of each tile, and reaches every flop through the tile's own tree.
      - FF
    * - insertion, ``clk`` pin to every flop
      - 595 ps
-     - 464.1 to 492.8 ps
-     - 317.4 to 343.3 ps
+     - 471.5 to 497.6 ps
+     - 323.2 to 350.1 ps
    * - tile ``clk`` pin to every flop of the tile
      - 150 to 190 ps (SS)
-     - 157.3 to 183.3 ps
-     - 106.1 to 129.0 ps
+     - 165.6 to 189.1 ps
+     - 112.9 to 136.8 ps
    * - mean arrival at the block's registers
      - \-
-     - 477.8 ps
-     - 330.8 ps
+     - 484.0 ps
+     - 333.1 ps
    * - the top's registers against that mean
      - \-
-     - +3.2 ps
-     - -0.5 ps
+     - -4.8 ps
+     - -4.1 ps
    * - skew within a tile
      - 80 ps
-     - 25.2 ps
-     - 22.3 ps
+     - 22.7 ps
+     - 23.3 ps
    * - skew across the block
      - 100 ps
-     - 28.7 ps
-     - 25.9 ps
+     - 26.1 ps
+     - 26.9 ps
 
 The correlator balances its six blocks to one arrival at their registers,
 within the 595 ps that the clock may take to the farthest flop. The figure to
-balance to is the block's mean arrival: 477.8 ps at SS and 330.8 ps at FF
+balance to is the block's mean arrival: 484.0 ps at SS and 333.1 ps at FF
 from the ``clk`` pin. The port budgets count from that mean, and each
 hand-off constraint file names the register whose arrival stands for it
 (``-reference_pin``).
@@ -367,14 +384,14 @@ top.
      - VDD
      - VSS
      - Power
-   * - tile, from its M5 pins (tile_signoff_8)
-     - 0.29%
-     - 0.30%
-     - 4.61 mW
-   * - block, from the M9 straps (top_signoff_7)
-     - 1.47%
-     - 1.27%
-     - 77.9 mW
+   * - tile, from its M5 pins (tile_signoff_9)
+     - 0.26%
+     - 0.25%
+     - 4.79 mW
+   * - block, from the M9 straps (top_signoff_9)
+     - 1.44%
+     - 1.31%
+     - 80.7 mW
 
 Timing the block
 ----------------
@@ -382,10 +399,10 @@ Timing the block
 The block has no timing model of its own. The chip times it from the
 block's routed netlist and SPEF, with each tile instance as the tile's
 Liberty model at SS, TT or FF, and with the block's constraint file of the
-mode and corner. On the sign-off run of the top (top_signoff_7) every
+mode and corner. On the sign-off run of the top (top_signoff_9) every
 path meets timing at every corner in both modes:
 
-.. list-table:: Block slack on the tile models (top_signoff_7)
+.. list-table:: Block slack on the tile models (top_signoff_9)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -394,25 +411,25 @@ path meets timing at every corner in both modes:
      - TT
      - FF
    * - setup, func
-     - +169.6
-     - +289.3
-     - +353.9
+     - +195.3
+     - +309.7
+     - +353.7
    * - hold, func
-     - +29.2
-     - +15.6
-     - +8.3
+     - +29.7
+     - +16.3
+     - +9.4
 
 The models agree with flat timing of the whole block (the top's and every
 tile's netlist and parasitics) on every tile-boundary pin. ``make
 flat-timing`` compares the worst setup and hold slack through each of the
-8,432 tile pins: within 3.8 ps (setup) and 2.8 ps (hold) at SS and FF, in
+8,432 tile pins: within 3.3 ps (setup) and 2.5 ps (hold) at SS and FF, in
 the functional and the shift mode, against a limit of 10 ps. Both views are
 timed with the same constraints, those that the model view resolves, as in
 the hand-off files. No scan path leaves a tile and enters it again, since
 tile 15 turns its chains inside itself.
 
 Inside the tiles, hold at FF was judged by the tile's own sign-off run
-(+7.6 ps), and the flat block was compared at the tile pins only.
+(+6.7 ps), and the flat block was compared at the tile pins only.
 
 Reset
 -----
@@ -453,24 +470,48 @@ tiles 15 to 0, then through 168 or 169 of the top's registers and an AND
 gate with ``scan_en`` to ``scan_out[i]``. ``scan_out`` is therefore low
 while ``scan_en`` is low.
 
-.. list-table:: Block scan chains (``make scan-sim`` on top_signoff_7)
-   :header-rows: 1
-   :widths: 30 70
+Chains shift at up to 100 MHz (10 ns period, timed in the shift mode). A
+chain inverts by the parity of its length, since SDFH flops have only an
+inverted output. The figures below are those of release 1.4, from ``make
+scan-sim`` on the released block.
 
-   * - Item
-     - Value
-   * - chains
-     - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
-   * - length
-     - 13,496 to 13,513 flops (chain 0: 13,496; 1: 13,497; 2: 13,496; 3:
-       13,513; 4: 13,497; 5: 13,496; 6: 13,497; 7: 13,513), 108,005 in all
-   * - inversion
-     - chains 1, 3, 4, 6 and 7 invert, since SDFH flops have only an
-       inverted output
-   * - shift rate
-     - up to 100 MHz (10 ns period, timed in the shift mode)
+.. list-table:: Block scan chains (release 1.4, ``make scan-sim``)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Chain
+     - Flops
+     - Inverts
+   * - 0
+     - 13,496
+     - no
+   * - 1
+     - 13,513
+     - yes
+   * - 2
+     - 13,496
+     - no
+   * - 3
+     - 13,513
+     - yes
+   * - 4
+     - 13,513
+     - yes
+   * - 5
+     - 13,496
+     - no
+   * - 6
+     - 13,513
+     - yes
+   * - 7
+     - 13,513
+     - yes
+   * - all eight
+     - 108,053
+     - \-
    * - one load
      - 13,513 cycles, 135 us at 100 MHz
+     - \-
 
 ``scan_en`` is held low in functional operation. It may change only while
 the clock runs at the shift rate, at or after a rising edge of ``clk`` and
@@ -482,8 +523,7 @@ other port 4.0 ns of input and output delay.
 Views
 -----
 
-The views below are handed over, those of release 1.3 since that
-release. The block has no timing model of its own,
+The views below are handed over. The block has no timing model of its own,
 and the tile's Liberty models stand in the block's netlist (see Timing the
 block).
 
@@ -523,10 +563,6 @@ block).
      - ``iso_tile_spares.txt``, ``iso_tile_spare_clocks.txt``
      - ``iso_top_spares.txt``, ``iso_top_spare_clocks.txt``
      - built, checked against the routed DEFs
-   * - mask changes
-     - ``mask_changes.txt``, the changed layers against release 1.2
-     - the same file
-     - built, checked by the XOR rules
 
 ``make handoff`` builds all of them from a clean checkout of the repository
 and the installed tools, in about 9 minutes on 8 threads, or in about 3

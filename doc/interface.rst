@@ -115,11 +115,21 @@ Each of the following cancels the event:
 The first three count in the link's ``LINKn_BAD_FRAMES`` register. Every
 cancelled event counts once in ``CANCELLED``, also when both links fail in the
 same cycle. A cancelled event produces no output and counts neither in EVENTS
-nor in TRUNCATED. The objects already sent up the column are discarded, but
-capture drops that have already happened stay counted. They set no drop flag,
+nor in TRUNCATED. The objects already sent up the column are discarded. Slot i
+of a cancelled event reaches capture, and its drops count, when both links
+delivered it before the cycle of the cancel. These drops set no drop flag,
 neither in the cancelled event nor in the next one. Both links are judged in
-every cycle together. From the cycle after a cancel, both links are in the
-synchronizing state below.
+every cycle together.
+
+A cancel cuts only a frame that a link is in. A link that would be in the
+Frame state below in the next cycle (the check after slot 128 included) moves
+to Synchronizing instead, also when its header came in the cycle of the
+cancel. The rest of a cut frame is therefore ignored. A link between frames
+(Idle, Packet, or the cycle after a packet's data word) keeps its state, and a
+packet on it goes on and is applied like any good packet between frames. For
+example, a write whose header comes in the cycle of a cancel caused by the
+other link, or in the cycle after it, is applied, and nothing counts in
+``BAD_PACKETS``.
 
 Some further rules settle the edge cases:
 
@@ -130,6 +140,9 @@ Some further rules settle the edge cases:
 - Every header taken outside a frame becomes its link's previous header for
   the spacing check, also an early one. Reset clears this history. An early
   header opens an event that is cancelled at once.
+- An early header on a link whose frame has ended, while the other link's
+  frame of the running event still runs, opens no event of its own. It
+  cancels the running event, and CANCELLED counts one.
 
 Link states
 ~~~~~~~~~~~
@@ -139,9 +152,9 @@ Each link receiver is in one of four states.
 ============== ==============================================================
 State          Behaviour
 ============== ==============================================================
-Synchronizing  After reset and after a cancel. A header starts a frame. A
-               cycle with ``valid`` low moves to Idle. Other valid words are
-               ignored and not counted.
+Synchronizing  After reset, and when a cancel cuts the link's frame. A header
+               starts a frame. A cycle with ``valid`` low moves to Idle.
+               Other valid words are ignored and not counted.
 Idle           A header starts a frame. A valid word with kind 3 and ``soe``
                low is a packet header. Any other valid word counts in
                ``BAD_PACKETS`` and moves to Synchronizing.
@@ -150,9 +163,9 @@ Frame          Slots 1 to 128, then the check of the following cycle.
 ============== ==============================================================
 
 A packet must follow a cycle in which its link's ``valid`` was low. The cycle
-that follows a good frame's slot 128 counts as that cycle. A packet header
-directly after a packet's data word counts in ``BAD_PACKETS`` once, the link
-moves to Synchronizing and the word after it is ignored. A header may follow a
+that follows a good frame's slot 128 counts as that cycle. Any valid word
+other than a header directly after a packet's data word counts in
+``BAD_PACKETS`` once and moves the link to Synchronizing. A header may follow a
 packet directly.
 
 Configuration packets
@@ -199,8 +212,9 @@ link 1's second. This fixes every case in which requests meet on one register:
   first, so link 1's value stays.
 - A read and a write of one register in the same cycle: the read on link 0
   returns the old value, the read on link 1 the new one.
-- Reads on both links in the same cycle: both are answered, in either order
-  at the output.
+- Reads of one target on both links in the same cycle: the order of their
+  replies is given under Replies. With two replies of that target waiting,
+  either of the two reads may be the one dropped.
 
 When writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,18 +324,18 @@ including one in the event's last slot. Otherwise the flag is zero.
 The flag is defined by the event's capture alone:
 
 - It is set whether or not TRACK_DROPS or CAND_DROPS has saturated.
-- It never carries into another event, at any event spacing down to the
-  150-cycle minimum. An event without drops has the flag clear, also right
-  after an event with drops.
+- It never carries into another event, at every window depth and at any
+  event spacing down to the 150-cycle minimum. An event without drops has
+  the flag clear, also right after an event with drops.
 - A drop in a cancelled event, or in an event cut short by a reset, does
   nothing to the flag of the next event.
 
-Drops in a neighbour tile are not flagged in this tile's words. Tile k's cone
-sums also miss the tracks that tile k-1 or k+1 dropped, because the track list
-holds only the tracks that each tile kept. A result of tile k can therefore
-be incomplete while its own flag is clear, but only when the flag of tile k-1
-or k+1 is set in the same frame. The flag was added as a metal-only change,
-which could not add the edge pins that a neighbour's flag would need.
+Drops in a neighbour tile are not flagged in this tile's words, since the
+tile edge carries no neighbour's flag. Tile k's cone sums also miss the tracks
+that tile k-1 or k+1 dropped, because the track list holds only the tracks
+that each tile kept. A result of tile k can therefore be incomplete while its
+own flag is clear, but only when the flag of tile k-1 or k+1 is set in the
+same frame.
 
 Order of objects
 ~~~~~~~~~~~~~~~~
@@ -414,9 +428,8 @@ Bits    Field      Description
 A slot without a candidate has present, isolated, truncated, type, pt, eta,
 phi and sum all zero, and the same ``dropped`` as the tile's other slots.
 
-The ``dropped`` field is new in release 1.3. The release 1.2 database, which
-make still builds from the sources it was released from, gives bit 16 as zero
-in every result word.
+The ``dropped`` field is new in release 1.3. Earlier releases give bit 16 as
+zero in every result word.
 
 Reply (kind 2):
 
@@ -437,8 +450,9 @@ Output frame
 
 Every event that is not cancelled gives one output frame of 65 words in 65
 consecutive cycles: the event header, then 64 results in the order tile 0
-slots 0 to 3, tile 1 slots 0 to 3, and so on to tile 15. The header leaves
-exactly LATENCY cycles after the event's last input word, where
+slots 0 to 3, tile 1 slots 0 to 3, and so on to tile 15. The header is on
+``out_data`` from edge L + LATENCY, where edge L samples the event's last
+input word and
 
     LATENCY = 60 + 4 D = 108 cycles at D = 12.
 
@@ -448,12 +462,14 @@ Replies
 ~~~~~~~
 
 Every read that is not dropped gives exactly one reply. Replies leave in
-cycles outside every output frame. The order of replies from different tiles,
-and their distance from the read, is not specified. A tile holds at most two
+cycles outside every output frame. Replies of one tile, or of the top, leave
+in the order of their reads. Of two reads in the same cycle, either reply may
+leave first. The order of replies from different tiles is not specified, nor
+is the time of a reply within the bounds below. A tile holds at most two
 replies that have not left yet. A read that reaches a tile, or the top, while
 two of its replies are waiting is dropped and counts in that tile's (or the
-top's) READ_DROPS. A reply leaves within 200 cycles of its read, plus 65 cycles for every output
-frame that overlaps that time.
+top's) READ_DROPS. A reply leaves within 200 cycles of its read, plus 65
+cycles for every output frame that overlaps the 200 cycles after the read.
 
 A reply of the top leaves at least 3 cycles after its read's data word, and a
 reply of tile k at least 3 + 3k cycles after it.
@@ -503,8 +519,8 @@ Scan
 With ``scan_en`` high every flop of the block is in one of eight scan chains,
 from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs up the column through
 every tile, back down, and then through the top's own flops. Chains shift on
-the rising edge at up to 100 MHz. The chains hold 13,496 to 13,513 flops, and
-whether each inverts is given by the layout flow.
+the rising edge at up to 100 MHz. The length of each chain, and whether it
+inverts, are given in *Tocantins-ISO integration notes*, Scan.
 In functional mode ``scan_en`` must be low, and ``scan_out`` is then low:
 each chain ends on an AND gate with ``scan_en`` ahead of its output buffer.
 A scan load leaves every register in an arbitrary state, including the

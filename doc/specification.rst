@@ -44,9 +44,15 @@ Field                  Bits  Content
 An object slot is ``{kind[1:0], type[1:0], pt[13:0], eta[9:0], phi[9:0]}``
 with kind 0 for an empty slot. The command field is ``{valid, op, all,
 tile[3:0], addr[7:0], data[15:0]}`` with op 0 for a write. An event on the lane
-is one start word, 128 slot words and one close (or abort) word. The close
-follows slot 128 by one cycle, because the receiver must see that the frame is
-not over-long before it closes the event.
+is one start word, 128 slot words and one close word. The close follows slot
+128 by one cycle, because the receiver must see that the frame is not
+over-long before it closes the event. An abort can take the place of any slot
+word or of the close. Starts are at least 150 cycles apart. ``up_in_rst``
+stays high for at least 18 cycles, and the other fields are ignored meanwhile.
+A command can ride any lane word.
+
+At a tile, a counter read includes every drop of a slot word and every close
+at least 200 cycles before the read's lane word, and nothing after that word.
 
 Tile schedule
 -------------
@@ -154,6 +160,24 @@ with ``pt * ratio``. The chain and the decision use a copy of the radii and
 ratios that is taken at the close, so that the next event's start can load
 new values into the active copy while this event is still in the chain.
 
+``iso_capture`` collects the drops of an event in ``drop_seen``, which is
+cleared with the staging valid bits (reset, start or cancel) and set by any
+cycle with a nonzero ``track_dropped`` or ``cand_dropped``. It depends on
+capture alone, and a saturated counter changes nothing. At the close,
+``dropped`` takes ``drop_seen``.
+
+The decision bank holds every field of the four result words:
+``held_present``, ``held_isolated``, ``held_truncated``, ``held_candidate``,
+``held_sum`` and the drop flag ``held_dropped``, which takes ``dropped``. The
+bank loads in the three cycles before the words are ready at tau = 54 + 4D,
+and bit 16 of every result word comes from it like every other field. The
+bank keeps an event's words until the next event's load, at least 150 cycles
+later, while ``dropped`` changes at the next close. The flag therefore stays
+with its event at every window depth offered (D = 12, 16 and 20) and every
+event spacing down to 150 cycles. At D = 20 the last result words of tiles 13
+to 15 enter the result chain at tau = 152 and later, after the next event's
+close.
+
 Tile k inserts its four result words into its dn_out flop at tau = 56 + 4D + k
 to 59 + 4D + k. The chain takes two cycles a tile, so the words of tile k reach
 the top 4k cycles after those of tile 0, and the 64 results arrive in 64
@@ -161,6 +185,9 @@ consecutive cycles, one cycle behind the header slot.
 
 Replies
 ~~~~~~~
+
+The chain carries result and reply words in the formats of the interface
+note. The header slot is empty in the chain, and the formatter fills it.
 
 A tile holds up to two replies. It inserts one into its dn_out flop only in a
 cycle in which its dn_in flop holds no word and the chain slot does not belong
@@ -254,6 +281,9 @@ Pin                     Dir   Width Partner on the south edge
 ``scan_up_out``         out   8     ``scan_up_in``
 ``scan_dn_in``          in    8     ``scan_dn_out``
 ======================= ===== ===== ==========================================
+
+``nbr_*_track`` is ``{pt, eta, phi}`` of one kept track, valid only for the
+tracks of the list.
 
 Each edge has 261 pins: 110 for the lane, 65 for the result chain, 70 for the
 two neighbour lists and 16 for scan.
@@ -448,14 +478,15 @@ The RTL is frozen from commit 6c96d4f on. Both levels have been through every
 stage of the flow and the sign-off command with it, the tile to SIGNOFF PASS,
 and the last change (the RTL's own assertions armed only after a real reset)
 came from a failing gate-level run. From here on an RTL change needs a reason
-from a report, a review or a failing test, and its commit names it.
+from a report, a review or a failing test, and its commit names it. The RTL
+has changed since then as follows.
 
-One change has been made since. ``make flat-timing`` found the tile's timing
-models up to 37.9 ps (SS) and 27.3 ps (FF) more pessimistic than flat timing
-on the sixteen pins where tile 15's ``scan_up_out[i]`` was wired back to its
-own ``scan_dn_in[i]``, against a limit of 10 ps. The top now ties tile 15's
-``scan_dn_in`` low and leaves its ``scan_up_out`` open (commit a07d9fb), and
-the chains turn inside tile 15 by the selects that the scan stitching adds.
+``make flat-timing`` found the tile's timing models up to 37.9 ps (SS) and
+27.3 ps (FF) more pessimistic than flat timing on the sixteen pins where tile
+15's ``scan_up_out[i]`` was wired back to its own ``scan_dn_in[i]``, against a
+limit of 10 ps. The top now ties tile 15's ``scan_dn_in`` low and leaves its
+``scan_up_out`` open (commit a07d9fb), and the chains turn inside tile 15 by
+the selects that the scan stitching adds.
 
 Release 1.1 changes the RTL for power. The power record of release 1.0 (Power
 record, section Release 1.0) found 2,296 free-running flops drawing 45% of
@@ -467,31 +498,28 @@ of the tile or the block changed, and the locked testbench gives the same
 results bit for bit. The gain of each change is in the power record, section
 Release 1.1.
 
-Release 1.3 adds a drop flag to the result words, as a metal-only ECO of
-release 1.2. A tile keeps the first 12 tracks and the first 4 candidates of
-its strip in an event and counts the rest in ``TRACK_DROPS`` and
-``CAND_DROPS``. These counters are cumulative, saturate and are read long
-after the event, so the correlator could not tell which results came from
-an incomplete strip. Bit 16 of every result word, zero until then and
-already carried by every flop of the result chain and the formatter, now
-says that the tile's own capture dropped an object in that event
-(interface note, Result word). The change is two registers and a few gates
-in the tile, all in the south band where capture and the result chain
-sit, so that spare cells there can build it:
+Release 1.3 adds a drop flag to the result words. A tile keeps the first 12
+tracks and the first 4 candidates of its strip in an event and counts the
+rest in ``TRACK_DROPS`` and ``CAND_DROPS``. These counters are cumulative,
+saturate and are read long after the event, so the correlator could not tell
+which results came from an incomplete strip. Bit 16 of every result word,
+zero until then and already carried by every flop of the result chain and the
+formatter, says that the tile's own capture dropped an object in that event
+(interface note, Drop flag, and section Decision and results). Release 1.3
+was made as a metal-only ECO of release 1.2's routed tile.
 
-- ``drop_seen`` in ``iso_capture`` is cleared with the staging valid bits
-  (reset, start or cancel) and set by any cycle with a nonzero
-  ``track_dropped`` or ``cand_dropped``. It depends on capture alone, so a
-  saturated counter changes nothing.
-- ``dropped`` takes ``drop_seen`` at the close and holds it while the
-  event's four result words wait for their slots, since the next event's
-  capture may start before they leave. ``iso_decide`` puts it into bit 16
-  of all four words.
-
-The committed RTL in ``rtl/`` stays at release 1.2, so that make rebuilds
-the released database, and its bit 16 is zero. The change is a patch in
-``eco/``, which make applies to a copy of the sources, and the ECO'd tile
-is proved against that copy (integration notes, Metal-only ECOs).
+Release 1.4 holds the flag in the decision bank with the rest of the result
+word, and a cancel moves only a link receiver that is inside a frame to the
+synchronizing state (interface note, Frame errors). The sources in ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` hold the drop flag directly, no longer as
+patches, together with these two changes. Make builds the layout of both
+levels anew from these sources, by a new placement and routing run and not by
+an ECO. The patches and scripts of release 1.3's ECO (``eco/``,
+``flow/eco.tcl``, ``scripts/layout_fingerprint.py``,
+``scripts/mask_changes.py``, ``signoff/iso_tile_eco.toml`` and
+``signoff/iso_top_eco.toml``) stay in the repository for reference. They run
+at commit e6e1f4f, outside the build. ``flow/eco.tcl`` also remains the ECO
+stage of ``make eco-trial`` (integration notes, Metal-only ECOs).
 
 Floorplan
 ---------
@@ -572,7 +600,10 @@ other logic.
      - die; the outline that 54% tile utilization gives
 
 All block ports sit on the south edge of the band, and ``clk`` enters at its
-south-west corner, at the foot of the clock strip. The top's supply grid is
+south-west corner, at the foot of the clock strip. Every other port keeps the
+place, layer and size that the pin placer gave it in release 1.0, so that a
+later release drops into the chip's floorplan. The flow places them from the
+table of release 1.0's pins in ``handoff/``. The top's supply grid is
 described under Power grid.
 
 Tile pins
@@ -864,11 +895,10 @@ after reset in the four-state simulation. The plan put the top's
 registers at the head. They moved to the tail because the equivalence check
 compares every tile input with the synthesized netlist at ``scan_en`` = 0,
 where ``scan_in[i]`` drives tile 0's ``scan_up_in[i]`` directly (run record
-"Scan at the top"). Each tile chain holds 416 or 417 flops, and the eight
-block chains hold 13,496 to 13,513 flops (routed block, ``make scan-sim``).
-One load therefore takes 13,513 cycles, 135 us at 100 MHz. SDFH flops have
-only an inverted output, so a chain inverts or not by its length, and the
-shift simulation takes each chain's parity from the layout.
+"Scan at the top"). The lengths of the eight block chains and the cycles of
+one load are listed in *Tocantins-ISO integration notes*, Scan. SDFH flops
+have only an inverted output, so a chain inverts or not by its length, and
+the shift simulation takes each chain's parity from the layout.
 
 ``scan_en`` reaches every tile from the block port through a buffer tree in the
 clock strip. It may change only at or after a rising edge of ``clk`` and at
@@ -1025,8 +1055,7 @@ chain: the spare flop's ``SI`` and ``SE`` join the nets of the replaced
 flop's, and its ``QN`` drives the replaced flop's output net, so the chain
 keeps its length and inversion. A register that an ECO adds is spliced
 into a chain between two neighbouring flops, and two such registers in one
-chain keep its inversion. Release 1.3 puts its two flops into chain
-``dn4``, which grows from 417 to 419 flops in every tile.
+chain keep its inversion.
 
 The ECO itself is a stage of the flow (integration notes, Metal-only
 ECOs).
