@@ -547,3 +547,40 @@ The table comes from ``make power-record POWER_RUN=build/signoff/iso_tile_eco
 POWER_BEFORE=build/signoff/iso_tile``, on runs tile_eco_signoff_1 and
 tile_signoff_8. As before, the figures are tile 0's alone, without
 glitches.
+
+Release 1.4
+-----------
+
+Release 1.4 draws 4.786 mW in tile 0 (run tile_signoff_9, SIGNOFF PASS),
+against 4.619 mW in release 1.3, and the block 80.68 mW against 78.03 mW
+(run top_signoff_9). The tile is a new layout of release 1.2's flow and
+settings, with the drop flag in the RTL and one more flop for it in the
+decision bank. The tree builder made 115 clock inverters where release
+1.2's layout had 77, and they draw 0.270 mW more. Hold and repair
+buffers draw 0.059 mW less. The workload's stimulus is unchanged.
+
+.. code-block:: text
+
+   ================================  ============  ===========  ======  =====  ======  ==========
+   Cell class                        Cells before  Cells after  Before  After  Change  Change (%)
+   ================================  ============  ===========  ======  =====  ======  ==========
+   flops behind a clock gate                 5966         5967   0.761  0.765  +0.004        +0.5
+   free-running flops                         702          702   0.982  0.972  -0.010        -1.0
+   clock tree inverters and buffers            77          115   1.236  1.506  +0.270       +21.8
+   root delay cells                             0            0   0.000  0.000  +0.000           -
+   clock gates                                321          332   0.518  0.474  -0.044        -8.5
+   hold buffers on input paths               1029          960   0.090  0.059  -0.031       -34.4
+   other hold buffers                        1619         1459   0.029  0.023  -0.006       -20.7
+   other repair buffers                      2627         2522   0.351  0.329  -0.022        -6.3
+   logic rebuilt by repair                    249          521   0.006  0.012  +0.006      +100.0
+   port buffers                               527          527   0.112  0.113  +0.001        +0.9
+   logic                                    21758        21788   0.533  0.532  -0.001        -0.2
+   spare cells                                538          540   0.001  0.001  +0.000        +0.0
+   fill, decap and taps                     36107        35946   0.000  0.000  +0.000           -
+   total                                    71520        71379   4.619  4.786  +0.167        +3.6
+   ================================  ============  ===========  ======  =====  ======  ==========
+
+The "before" columns are release 1.3's figures from the table above,
+since its sign-off folder was not at hand on this machine; the "after"
+columns come from ``make power-record`` on run tile_signoff_9. As
+before, the figures are tile 0's alone, without glitches.

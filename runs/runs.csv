@@ -43,7 +43,7 @@ top_signoff_5,top,signoff,200.9,0,9.5,0,0,836,SIGNOFF PASS (recorded) on top_fin
 own_checks_final,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths on tile_signoff_6 and top_signoff_5: all pass; models within 4.8 ps of flat timing in both modes
 ci_release,both,ci,,,,,,,.ci/run on a clean clone of 3e1164d with an empty HOME: exit 0 in 11 min 15 s (sharing the machine with the release run)
 make_signoff_release,both,signoff,200.9,0,6.8,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of 3e1164d: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 80 min 22 s
-handoff_release,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, Liberty and 12 SDC checks pass; exit 0; 3 min 23 s
+handoff_release,both,hand-off,,,,,,,"make handoff THREADS=14 after the release run: every view built; LEF, pin match, Liberty and 12 SDC checks pass; exit 0; 3 min 23 s"
 tile_final_6,tile,final,26.7,0,6.0,,0,5326,release 1.1 RTL with gates split to 24 and leaf clusters of 48 within 80 um; insertion 171.9 to 188.6 ps at SS (flow extraction) but 176.1 to 194.3 ps in the block's clock report; superseded
 tree_runs_11,tile,final,,,,,,,ten whole-flow tree runs from the placed tile of tile_final_6 on 4 threads measured on the sign-off extraction (runs/tile_clock_tree.rst release 1.1); var_D kept: gate runs of at most 40 um and leaf clusters of 32 within 50 um
 tile_final_7,tile,final,22.3,0,7.6,,0,5345,release 1.1 layout: tree of var_D on 8 threads; insertion 161.1 to 185.2 ps at SS (flow extraction); 158 to 184 ps from the tile pin in the block
@@ -52,12 +52,12 @@ power_window_chain,tile,power,,,,,,,window stages and look-ahead gated on the re
 power_all_gates,tile,power,,,,,,,merge and result chain gated as well on the release 1.0 tree settings; sign-off power check alone: 5.404 mW; insertion 191.9 to 212.2 ps at SS (flow extraction)
 tile_signoff_7,tile,signoff,31.2,0,7.6,,0,5312,SIGNOFF PASS (recorded) on tile_final_7; 53.56% utilization; IR 0.28%; 4.756 mW; mutants 30/30 and 18/20; 41 min on 8 threads
 top_final_6,top,final,,,,0,0,830,the top flow of release 1.0 built on tile_final_7; top registers -1.7 ps (SS) and -7.9 ps (FF) from the tiles' flops after 3 delay buffers
-top_signoff_6,top,signoff,190.2,0,6.1,0,0,830,SIGNOFF PASS (recorded) on top_final_6; IR 1.40%; 80.1 mW; mutants 26/30 and 16/20 (started before wrap_tail was added, so 102 survived); 61 min on 8 threads
+top_signoff_6,top,signoff,190.2,0,6.1,0,0,830,"SIGNOFF PASS (recorded) on top_final_6; IR 1.40%; 80.1 mW; mutants 26/30 and 16/20 (started before wrap_tail was added, so 102 survived); 61 min on 8 threads"
 own_checks_11,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_7 and top_signoff_6: all pass; models within 3.9 ps of flat timing
 ci_trial_11,both,ci,,,,,,,.ci/run on a clean clone of a981957 with an empty HOME: make test passed in 10 min 38 s (sharing the machine with top_signoff_6)
 ci_release_11,both,ci,,,,,,,.ci/run on a clean clone of d187548 with an empty HOME: exit 0 in 10 min 25 s (sharing the machine with the release run)
 make_signoff_release_11,both,signoff,190.2,0,6.1,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of d187548: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 74 min 2 s
-handoff_release_11,both,hand-off,,,,,,,make handoff THREADS=14 after the release run: every view built; LEF, pin match, LEF pins against release 1.0, Liberty and 12 SDC checks pass; exit 0; 2 min 46 s
+handoff_release_11,both,hand-off,,,,,,,"make handoff THREADS=14 after the release run: every view built; LEF, pin match, LEF pins against release 1.0, Liberty and 12 SDC checks pass; exit 0; 2 min 46 s"
 tile_final_8,tile,final,32.0,0,7.7,,0,5320,release 1.2 layout: 36 spare groups added after the tree; hold padding may use HB1xp67 to HB4xp67; 53.31% utilization; insertion 161.4 to 185.1 ps at SS (flow extraction); tree as tile_final_7
 tile_spares_gp,tile,final,32.0,0,7.7,,0,5315,spare groups added after global placement instead: the tree builder built another tree (89 cells against 77) and the flops read 165.3 to 190.5 ps at SS (flow extraction) and 163.7 to 191.1 ps on the sign-off extraction; dropped
 tile_skew63,tile,final,32.0,0,7.7,,0,5315,tile_spares_gp with -max_skew 63 as the tree builder's note proposed: the same tree; dropped
@@ -69,7 +69,7 @@ eco_signoff_2,tile,signoff,43.9,0,7.6,,0,5288,the same with --record: SIGNOFF PA
 top_signoff_7,top,signoff,169.6,0,8.3,0,0,867,SIGNOFF PASS (recorded) on top_final_7; IR 1.47%; 77.9 mW; mutants 26/30 and 17/20 with wrap_tail; 112 min on 8 threads beside other runs
 own_checks_12,both,project checks,,,,,,,pin-match vt-mix clock-report flat-timing scan-sim xcheck worst-paths scan-en-rule lockstep lockstep-fault power-record on tile_signoff_8 and top_signoff_7: all pass; models within 3.8 ps of flat timing; 591 spare flops outside the chains
 make_signoff_release_12,both,signoff,169.6,0,8.3,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of cf94a97: SIGNOFF PASS at both levels with the release bars and recorded figures matched; every project check passes; exit 0; 122 min 52 s beside CI and make handoff
-handoff_release_12,both,hand-off,,,,,,,make handoff THREADS=4 in the same clone: every view built; LEF, pin match, LEF pins against release 1.0, Liberty, spare lists and 12 SDC checks pass; exit 0; 10 min 51 s
+handoff_release_12,both,hand-off,,,,,,,"make handoff THREADS=4 in the same clone: every view built; LEF, pin match, LEF pins against release 1.0, Liberty, spare lists and 12 SDC checks pass; exit 0; 10 min 51 s"
 ci_release_12,both,ci,,,,,,,.ci/run on a clean clone of cf94a97 with an empty HOME: exit 0 in 18 min 24 s (sharing the machine with the release run)
 tile_eco_1,tile,eco,,,,0,0,5288,drop flag patch on tile_final_8 (release 1.2): router clean; sign-off electrical failed on 4 pins (slew 0.396 ns at SS on spare_g07_ao21/A1 from a distant INVx1)
 tile_eco_2,tile,eco,,,,0,0,5288,insert_result taken from the output muxes' INVx3; electrical failed on 1 pin (slew 0.328 ns on spare_g06_ao32/A1 from cand_valid[2])
@@ -84,3 +84,12 @@ make_signoff_release_13_try2,both,views,,,,,,,second release start on an earlier
 ci_release_13,both,ci,,,,,,,.ci/run on a clean clone of e6e1f4f with an empty HOME: exit 0 in 9 min 47 s beside the release run
 handoff_release_13,both,hand-off,,,,,,,make handoff THREADS=4 in the release clone of e6e1f4f: every view built; fingerprint; mask changes; LEF; pin match; LEF pins against release 1.0; Liberty; spare lists and 12 SDC checks pass; exit 0; 5 min 50 s
 make_signoff_release_13,both,signoff,169.6,0,8.3,0,0,,make signoff RELEASE=1 THREADS=14 in a clean clone of e6e1f4f on a newly installed machine: fingerprint of release 1.2 passes; SIGNOFF PASS iso_tile-eco and iso_top-eco with the release bars and record 18 of 18; every project check passes; exit 0; 67 min 2 s beside CI and make handoff
+tile_final_9,tile,final,41.7,0,7.1,,0,5316,release 1.4 layout from the sources with release 1.2's flow and settings on 8 threads: 115 clock inverters (77 before); insertion 167.6 to 190.7 ps at SS (flow extraction); 53.60% utilization; no router violation
+top_final_8,top,final,,,,5,0,860,release 1.4 top flow on tile_final_9 and its views: no router violation; the pin placer moved 165 of the 215 ports besides clk from their release 1.0 places (LEF PINS FAIL at make handoff); dropped
+tile_signoff_9,tile,signoff,45.2,0,6.7,,0,5316,SIGNOFF PASS (recorded) on tile_final_9; 53.60% utilization; IR 0.26%; 4.786 mW; mutants 30/30 and 18/20; coverage 100% and 99.2%; 12 threads
+top_signoff_8,top,signoff,179.5,0,7.5,5,0,860,on top_final_8: SIGNOFF FAIL on levels alone (started while the tile's run was at its power check; power 3.99 mW without the tiles); --only levels then PASS; --only power 80.56 mW; IR 1.31%; layout dropped for its pins
+ci_release14_pre,both,ci,,,,,,,.ci/run on a clean clone of ab83391 with an empty HOME: exit 0 in 12 min 32 s beside the top's sign-off run
+top_final_9,top,final,,,,,0,860,top_final_8 with every signal port placed from release 1.0's pin table (flow/iso_top/pins.tcl): LEF pins as release 1.0; no router violation; top registers 4.8 ps before the block's mean at SS
+top_signoff_9,top,signoff,195.3,0,9.4,,0,860,SIGNOFF PASS (recorded) on top_final_9 after tile_signoff_9; IR 1.44%; 80.68 mW; coverage 99.6% and 98.8%; mutants 26/30 and 17/20; 14 threads
+own_checks_14,both,project checks,,,,,,,make checks on tile_signoff_9 and top_signoff_9: all pass in 5 min 22 s; tile pin to flop 165.6 to 189.1 ps; models within 3.3 ps of flat timing; block chains 13496 to 13513; lockstep against release 1.3 0 differences; repairs-before sees both cases fail on release 1.3
+handoff_14_pre,both,hand-off,,,,,,,make handoff THREADS=4 on tile_final_9 and top_final_9: every view built and checked; LEF pins of both levels as release 1.0; spares 1.04% tile and 2.82% top; 3 min 55 s

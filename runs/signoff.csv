@@ -3,18 +3,18 @@ iso_tile,bench_cycles,4408
 iso_tile,bench_event_interval_cycles,150
 iso_tile,bench_latency_cycles,108
 iso_tile,bench_latency_spread_cycles,0
-iso_tile,cell_area_um2,5288.01
+iso_tile,cell_area_um2,5316.26
 iso_tile,core_area_um2,9979.72
 iso_tile,die_area_um2,10306.3
 iso_tile,excepted_endpoints,0
 iso_tile,exceptions,2
-iso_tile,hold_slack_ns,0.007556
+iso_tile,hold_slack_ns,0.006685
 iso_tile,period_ns,1
-iso_tile,power_mw,4.61314
-iso_tile,setup_slack_ns,0.043855
-iso_tile,synth_cells,29040
-iso_tile,timed_endpoints,27788
-iso_tile,wire_length_um,298401
+iso_tile,power_mw,4.7858
+iso_tile,setup_slack_ns,0.045194
+iso_tile,synth_cells,29195
+iso_tile,timed_endpoints,27822
+iso_tile,wire_length_um,302199
 iso_tile-eco,bench_cycles,4408
 iso_tile-eco,bench_event_interval_cycles,150
 iso_tile-eco,bench_latency_cycles,108
@@ -51,18 +51,18 @@ iso_top,bench_cycles,4408
 iso_top,bench_event_interval_cycles,150
 iso_top,bench_latency_cycles,108
 iso_top,bench_latency_spread_cycles,0
-iso_top,cell_area_um2,866.985
+iso_top,cell_area_um2,859.768
 iso_top,core_area_um2,184949
 iso_top,die_area_um2,186129
 iso_top,excepted_endpoints,0
 iso_top,exceptions,2
-iso_top,hold_slack_ns,0.008342
+iso_top,hold_slack_ns,0.009387
 iso_top,period_ns,1
-iso_top,power_mw,77.933
-iso_top,setup_slack_ns,0.169636
-iso_top,synth_cells,3711
+iso_top,power_mw,80.6768
+iso_top,setup_slack_ns,0.19525
+iso_top,synth_cells,3702
 iso_top,timed_endpoints,13600
-iso_top,wire_length_um,56321
+iso_top,wire_length_um,56089.5
 iso_top-eco,bench_cycles,4408
 iso_top-eco,bench_event_interval_cycles,150
 iso_top-eco,bench_latency_cycles,108
