@@ -1,6 +1,33 @@
 Hand-off views from a clean checkout
 ====================================
 
+Release 1.4 (commit d7ac80b)
+----------------------------
+
+``make handoff THREADS=4`` ran in the fresh clone of commit d7ac80b with an
+empty ``HOME`` while its release run of ``make signoff`` was signing off
+the tile (run record "make signoff from a clean checkout", release 1.4),
+once that run had built both layouts and the tile's views. It took 4
+minutes 29 seconds beside the release run and ended with exit 0:
+
+.. code-block:: text
+
+   LEF CHECK PASS iso_tile   (530 LEF pins, 530 DEF pins, 602 shapes, outline 203.04 x 50.76 um)
+   LEF CHECK PASS iso_top    (218 LEF pins, 218 DEF pins, 226 shapes, outline 210.816 x 882.9 um)
+   PIN MATCH PASS
+   LEF PINS PASS: iso_tile, 530 pins as release 1.0
+   LEF PINS PASS: iso_top, 218 pins as release 1.0
+   LIBERTY CHECK PASS
+   SPARE CHECK PASS iso_tile (540 cells in 36 groups; reach 18.63 um; 1.04% of 5,316.3 um2)
+   SPARE CHECK PASS iso_top  (225 cells in 15 groups; reach 18.20 um in the band; 2.82% of 859.8 um2)
+   HAND-OFF CHECK PASS       (12 SDC files, 1592 (tile) or 656 (top) commands each)
+
+The views are those of the new layout of both levels, of the same kinds
+as in release 1.2: no spare cell is used, so the spare lists mark none,
+and no mask change list is built. Both LEFs' pins equal release 1.0's;
+the top's were placed from release 1.0's table (run record "Release 1.4:
+two RTL repairs and a new layout", The top's pins).
+
 Release 1.3 (commit e6e1f4f)
 ----------------------------
 

@@ -126,3 +126,46 @@ Not checked
 - The comparison holds for the stimulus of the thirteen cases and two random
   start states of three of them. No sequential equivalence proof of the
   two releases was run.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+From release 1.4 on, ``make lockstep`` compares the working tree with
+release 1.3: the RTL of commit e6e1f4f with that commit's
+``eco/rtl.patch`` applied, since release 1.3's RTL stood there as a
+patch. The copies are prefixed ``base_`` and ``current_``. Both repairs
+of release 1.4 change outputs only at a window depth of 20 or around a
+cancel with a packet on the other link, and no earlier case holds
+either, so every case but the two of the repairs (``cancel_packet`` and
+``drop_flag_depth20``) must compare clean. ``drops`` joins the cases
+that also run from random start states. In the run of ``make checks``
+on release 1.4 (own_checks_14):
+
+=================  ==========  ===========
+Case               Compared    Differences
+=================  ==========  ===========
+config             2810        0
+drop_saturation    41554       0
+drops              2957        0
+link_sync          1933        0
+r1_bad_frames      3457        0
+r1_frame_mix       2659        0
+r2_replay          1972        0
+r3_collisions      1393        0
+r4_readback        2238        0
+r5_reset_long      2477        0
+r5_reset_short     2377        0
+strips             1850        0
+ties               1050        0
+workload           4403        0
+wrap_tail          1392        0
+=================  ==========  ===========
+
+The eight runs from random starts (``workload``, ``r5_reset_short``,
+``r5_reset_long`` and ``drops``, seeds 1 and 2) compared as many cycles as
+the same cases from X, with no difference. ``make lockstep-fault`` failed
+as before, on the working tree's copy with the merge's enable broken
+(``LOCKSTEP 618 cycles compared, 9 differences``). The two cases that are
+left out are covered by ``make repairs-before``, which sees each fail on
+release 1.3's RTL (run record "Release 1.4: two RTL repairs and a new
+layout").

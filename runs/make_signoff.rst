@@ -1,6 +1,61 @@
 make signoff from a clean checkout
 ==================================
 
+Release run of release 1.4 (commit d7ac80b)
+-------------------------------------------
+
+``make signoff RELEASE=1 THREADS=12`` ran in a fresh clone of commit
+d7ac80b (release 1.4) under ``/var/cache``, with an empty ``build/``
+folder and an empty ``HOME``. It synthesized both levels from the
+sources, took the tile to GDS with its views and the block to GDS, ran
+the sign-off command with its release bars on ``signoff/iso_tile.toml``
+and then on ``signoff/iso_top.toml``, without ``--record``, and then
+``make checks``. It took 70 minutes 15 seconds, beside CI in its first
+twelve minutes and ``make handoff`` while the tile was signed off, and
+ended with exit 0:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS iso_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PIN MATCH PASS
+   VT MIX PASS
+   CLOCK REPORT PASS at SS
+   CLOCK REPORT PASS at FF
+   FLAT TIMING PASS at SS in func mode
+   FLAT TIMING PASS at FF in func mode
+   FLAT TIMING PASS at SS in shift mode
+   FLAT TIMING PASS at FF in shift mode
+   SCAN CHAINS PASS: 8 block chains
+   SCAN PASS: 8 chains shifted 13641 cycles
+   XCHECK PASS: r5_reset_short, outputs known from cycle 2
+   WORST PATHS PASS
+
+The scan enable rule, both lock-step targets, ``make depth20``, ``make
+repairs-before`` and the power record passed as well. Their expected
+failures (the bad ``scan_en`` change in both benches, the broken merge
+enable, and both repairs' cases on release 1.3's RTL) failed as they
+must. The clone lies outside the folder that holds the locked files, so
+the lock check had nothing to compare there. It passed in the working
+checkout's runs (tile_signoff_9 and top_signoff_9, ``PASS lock 3 of 3``).
+
+Both routed DEFs are those of runs tile_final_9 and top_final_9 byte for
+byte, and every recorded figure matched (record 18 of 18 at each level):
+
+==============================  ====================  ====================
+Figure                          iso_tile              iso_top
+==============================  ====================  ====================
+setup slack (SS)                +45.2 ps              +195.3 ps
+hold slack (FF)                 +6.7 ps               +9.4 ps
+power on the workload (TT)      4.786 mW              80.68 mW
+cell area                       5,316.3 um2           859.8 um2
+wire length                     302,199 um            56,089 um
+==============================  ====================  ====================
+
 Release run of release 1.3 (commit e6e1f4f)
 -------------------------------------------
 

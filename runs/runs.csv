@@ -93,3 +93,6 @@ top_final_9,top,final,,,,,0,860,top_final_8 with every signal port placed from r
 top_signoff_9,top,signoff,195.3,0,9.4,,0,860,SIGNOFF PASS (recorded) on top_final_9 after tile_signoff_9; IR 1.44%; 80.68 mW; coverage 99.6% and 98.8%; mutants 26/30 and 17/20; 14 threads
 own_checks_14,both,project checks,,,,,,,make checks on tile_signoff_9 and top_signoff_9: all pass in 5 min 22 s; tile pin to flop 165.6 to 189.1 ps; models within 3.3 ps of flat timing; block chains 13496 to 13513; lockstep against release 1.3 0 differences; repairs-before sees both cases fail on release 1.3
 handoff_14_pre,both,hand-off,,,,,,,make handoff THREADS=4 on tile_final_9 and top_final_9: every view built and checked; LEF pins of both levels as release 1.0; spares 1.04% tile and 2.82% top; 3 min 55 s
+ci_release_14,both,ci,,,,,,,.ci/run on a clean clone of d7ac80b with an empty HOME: exit 0 in 11 min 40 s beside the release run
+handoff_release_14,both,hand-off,,,,,,,make handoff THREADS=4 in the release clone of d7ac80b: every view built; LEF; pin match; LEF pins of both levels as release 1.0; Liberty; spare lists and 12 SDC checks pass; exit 0; 4 min 29 s
+make_signoff_release_14,both,signoff,195.3,0,9.4,,0,,make signoff RELEASE=1 THREADS=12 in a clean clone of d7ac80b: SIGNOFF PASS iso_tile and iso_top with the release bars and record 18 of 18 (lock N/A outside the lock's folder); every project check passes; layouts equal tile_final_9 and top_final_9; exit 0; 70 min 15 s beside CI and make handoff
