@@ -16,7 +16,6 @@ ended with exit 0:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS iso_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    PASS  levels       1 of 1 items passed, 0 s
