@@ -34,8 +34,9 @@ after a cancel, and is a new layout of both levels:
   1.0 (``make handoff-check``). The block's mean clock arrival at its
   registers moves from 477.8 to 484.0 ps at SS and from 330.8 to 333.1 ps
   at FF, and the correlator's balance must follow it (see Clock).
-- Scan. The chains are stitched anew, and chain 4 holds 13,513 flops
-  again. A load is sized from the table under Scan.
+- Scan. The chains are stitched anew. Against release 1.3, chains 1 and 6
+  grow from 13,497 to 13,513 flops and chain 4 shrinks from 13,529 to
+  13,513. A load is sized from the table under Scan.
 - Power. The block draws 80.7 mW on the workload at TT instead of 78.0 mW,
   because the tile's new clock tree is larger (see Supply).
 
